@@ -1,0 +1,162 @@
+Brenta-FVE specification
+========================
+
+Brenta-FVE classifies every pixel of two 512 x 424 depth sensors with a random forest of 16 trees and turns the leaves' 3D votes into one pose of 16 joints per frame. It is built in ASAP7 at 1.4 GHz as the top level `fve_top` with four copies of the hardened partition `fve_engine`. Each engine evaluates its own trees on every pixel; the top feeds the engines, keeps the strongest votes of each joint and runs mean-shift on them. Ports, formats and registers are in the interface note; this document gives the behaviour behind them.
+
+Data flow
+---------
+
+The two sensors give 120 frames a second each at 512 x 424, merged into one stream of four depths a beat. The core clock is 24 times the 58.33 MHz pixel clock, 1.4 GHz, so the merged stream brings a pixel every 26.9 cycles on average. Each engine lane evaluates one tree, one node test a cycle, and a depth-12 tree takes 12 tests, so a lane needs 12 cycles a pixel without bank conflicts. The sustained workload must stay at 20 cycles a pixel or less.
+
+Top, along the data flow:
+
+- `fve_depth_in` registers the depth port at the west pins and pipelines it to the spine centre.
+- `fve_ingest` checks the geometry, marks invalid depths, packs two beats into one 8-pixel word with its context, and broadcasts it to the four engines when all four hold a credit.
+- `fve_leaf_merge` keeps a credit FIFO for each engine, filters the votes against each joint's weakest kept weight, and queues the passing votes by vote bank.
+- `fve_vote_agg` keeps the 64 strongest votes of each joint in eight `fakeram_256x64` banks, in two halves that swap at each frame end.
+- `fve_meanshift` runs up to eight mean-shift iterations for each joint and `fve_pose_out` sends the pose.
+- `fve_apb`, `fve_regs` and `fve_model_load` hold the registers and load the models.
+
+Engine, along the data flow:
+
+- `fve_bcast_rx` takes broadcast words into an 8-word FIFO, returns credits, and writes each word into the window.
+- `fve_window` holds the last 48 lines in twelve `fakeram_256x128` banks.
+- `fve_dispatch` reads each centre word once, computes each valid pixel's reciprocal depth and 3D point, and queues the pixels for the lanes.
+- `fve_xbar` joins the lanes' probe ports to the twelve banks.
+- `fve_lane` (LANES copies) walks one tree with a node and a leaf `fakeram_256x128`.
+- `fve_leaf_tx` merges the lanes' votes, drops weak and background ones, adds the pixel's 3D point and sends them with credits.
+- `fve_load_rx` decodes model-load beats.
+
+Computation
+-----------
+
+The following integer rules define every result. The reference model in ``model/`` follows them bit for bit. floor() rounds toward minus infinity, and sat16() clamps to -32768 to 32767.
+
+Pixel validity
+~~~~~~~~~~~~~~
+
+A depth d in mm is valid when DEPTH_MIN <= d <= DEPTH_MAX (at most 32767). The ingest replaces every invalid depth by 0 before the broadcast, so in the engines a depth of 0 means invalid. Invalid pixels are not classified and give no vote.
+
+Reciprocal and probe offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a valid pixel at column x, frame line y, depth d:
+
+- recip = min(65535, floor(2^24 / d))
+- for each node offset component o (s10): s = floor(o x recip / 2^16)
+- the x components are then clamped to -63 to 63, and the y components to -23 to 23
+
+The offsets therefore shrink with depth, as the feature requires, and a probe never leaves the window's reach of 23 lines and 63 pixels. The clamp is part of the model definition and applies in forest training too.
+
+Probe value
+~~~~~~~~~~~
+
+A probe at (x + sx, y + sy) reads the background depth (BACKGROUND) when x + sx < 0, x + sx >= FRAME_WIDTH, y + sy < 0, or y + sy is past the frame's last line, or when the depth there is 0. Otherwise it reads the depth there.
+
+Node test
+~~~~~~~~~
+
+With du and dv the two probe values, diff = du - dv (s17). The result is 1 (right) when diff >= threshold and 0 (left) otherwise. The walk starts at the left node of node word 0. After a test with result r, the next node is side r of node word ``child``. If the node's leaf flag for r is set, or the test was the twelfth, the walk ends at the leaf in side r of leaf word ``child``.
+
+Vote
+~~~~
+
+A leaf with the background bit set, or with confidence below VOTE_THRESHOLD, gives no vote. Otherwise the vote is:
+
+- joint = the leaf's joint, weight = its confidence
+- the pixel's point, with the sensor's intrinsics: X = sat16(floor((x - CX) x d x INV_FX / 2^24)), Y = sat16(floor((y - CY) x d x INV_FY / 2^24)), Z = d
+- the vote's position: sat16(X + leaf X offset), sat16(Y + leaf Y offset), sat16(Z + leaf Z offset)
+
+Each lane gives at most one vote a pixel, so a frame gives at most 16 votes a pixel.
+
+Strongest votes
+~~~~~~~~~~~~~~~
+
+Votes are ranked by the key (weight, X, Y, Z), compared in that order, with X, Y and Z signed. For each joint and frame the aggregator keeps the 64 votes with the largest keys. A vote enters while its joint holds fewer than 64 votes; after that it enters only if its key is strictly larger than the smallest kept key, and it replaces a vote with that key. The kept set is therefore the same in whatever order the votes arrive. Two votes with equal keys are equal in every field, so which of them is replaced does not matter.
+
+Mean-shift
+~~~~~~~~~~
+
+For each joint with c kept votes (w, X, Y, Z), with h = MS_BANDWIDTH, L = MS_ITERATIONS (0 acts as 1, over 8 as 8) and t = MS_STOP:
+
+1. If c = 0, the beat is invalid with X = Y = Z = 0 and iterations 0.
+2. Iteration 1 takes every kept vote: W = sum of w. If W = 0 the beat is invalid with X = Y = Z = 0. Otherwise m = (floor(sum wX / W), floor(sum wY / W), floor(sum wZ / W)).
+3. Iterations 2 to L take the votes with abs(X - mx), abs(Y - my) and abs(Z - mz) all at most h. If their W is 0, the beat is invalid, keeps the last m, and stops. Otherwise the new mean m' is computed as above, shift = the largest of abs(m' - m) over the three axes, and m = m'. If shift <= t, the joint stops with the converged bit set.
+4. The beat carries m, the iterations run (minus one in the field), c, and the two flags.
+
+The sums and the mean do not depend on the order of the kept votes.
+
+Window
+------
+
+Lines are numbered by a counter n in each engine that starts at 0 at reset and runs on across frames; the frame's own line number serves only for the frame-edge bounds. The window holds 48 lines of up to 64 words. Word w of line n lives in bank (n + 5w) mod 12, at address 64 x ((n div 12) mod 4) + w. Each word has exactly one place, and the words near one pixel spread over the banks, including at long range where the offsets shrink.
+
+Write rule. Line n + 24 may be written once no pixel of line n - 1 or earlier is in flight in any lane or waiting for release. This is the only flow control on the broadcast, through the FIFO and its credits.
+
+Release rule. A pixel of line n is released to the lanes once line n + 23 is fully written, or once the last line of n's frame is written. A pixel of a frame is released only after every lane has finished every pixel of the previous frame and the previous frame's marker is queued in `fve_leaf_tx`. So no probe meets an unwritten line, the last lines of a frame are classified without waiting for the next frame, and no vote of a frame overtakes one of the frame before.
+
+Dispatch and lanes
+------------------
+
+The dispatcher reads each centre word once and queues its valid pixels with their reciprocal, 3D point and bounds. Each lane takes the pixels in order at its own pace, so the lanes stay within about two lines of each other.
+
+Node-test loop of one lane slot, without contention:
+
+=====  ==================================================
+Cycle  Work
+=====  ==================================================
+0      node SRAM read of the pair holding this node
+1      SRAM data registered, the parent's result picks the node
+2      offsets times the reciprocal
+3      probe coordinates, bounds, bank and address
+4      request to the crossbar, arbitration at the bank
+5      window bank read
+6      bank data registered beside the bank
+7      16-bit depths returned to the lane
+8      difference and threshold compare
+9      result and child pair registered
+=====  ==================================================
+
+A lane holds ten pixel slots in a barrel and starts one test a cycle. A probe that loses arbitration is re-issued on its slot's next turn, ten cycles later, with priority; the slot keeps the depth of a probe already served, and the other slots go on, so the barrel never stalls. A finished pixel's leaf is read on its slot's next turn, while a new pixel reads its root node in the same turn. One pixel therefore takes 12 cycles a lane with a depth-12 tree and no conflict.
+
+Crossbar
+~~~~~~~~
+
+The crossbar joins 2 x LANES probe ports to the twelve banks. Each bank serves one request a cycle. Re-issued probes come first; among equals, priority rotates by one port each cycle. Probes to the same word of a bank in one cycle share the read. The grant travels back with the data at a fixed latency, so nothing already in flight depends on later arbitration. A window write takes its bank only in a cycle with no probe on it.
+
+Vote path
+---------
+
+`fve_leaf_tx` sends an engine's votes of a frame in any order, then its end-of-frame marker. `fve_leaf_merge` compares all four FIFO heads in one cycle with their joints' weakest kept weight, and drops a vote only when its joint holds 64 votes and its weight is strictly below that weight. The filter's copy of a weakest weight may be a few cycles old; within a frame it can only rise, so a stale copy drops nothing that would have entered. Passing votes go to one queue for each vote bank. An engine's marker stops its FIFO until all four engines have delivered theirs.
+
+Joint j's 64 slots lie in bank j mod 4 of the filling half, at addresses 64 x (j div 4) to 64 x (j div 4) + 63. Per joint and half the aggregator keeps a count; for the filling half it also keeps, for each group of eight slots, the group's smallest key and its slot. A replacement writes the new vote and reads the group's eight records again to find the new smallest key.
+
+At the fourth marker the aggregator waits until every bank queue and update is finished, and then swaps the halves with their counts, and clears the filter's weakest weights and full flags before any engine FIFO restarts. The swap also waits while mean-shift still reads the other half. The new filling half's counts start at 0, so nothing of an older frame or from power-up is ever read. When any of the four markers has its flush bit set, the filling half is discarded instead: its counts are cleared and no pose is sent.
+
+Mean-shift uses four kernel lanes, lane b serving the joints of bank b, one vote a cycle each, reading only the slots below the joint's count.
+
+Frames, run, flush and loads
+----------------------------
+
+- CONTROL.run takes effect at frame boundaries. While it is clear and no frame is in progress, ``depth_ready`` is low. Once a frame has started with ``depth_sof``, the ingest accepts it through ``depth_eof`` whatever run does.
+- A beat outside a frame without ``depth_sof`` is taken and dropped, and sets STATUS.geometry_error.
+- A line whose beat count differs from FRAME_WIDTH / 4, or a frame whose line count differs from FRAME_HEIGHT, sets STATUS.geometry_error. Beats past the 128th of a line are dropped. A line that ends on the first beat of a word sends the word with its upper four depths 0. The frame is still processed, with probes into missing words reading undefined depths.
+- A write of 1 to CONTROL.flush ends the frame in progress, if any, as discarded: the ingest sends a flush word, the engines drop the frame's pixels that are not yet released, finish those in flight and send a marker with the flush bit, and the top discards the frame's votes and sends no pose. Later beats of that frame, up to a new ``depth_sof``, are dropped.
+- A load (a write of LOAD_DATA or of an engine configuration register) is taken only while run is clear, no frame is in progress, and every unit is idle: every engine's ``status_idle``, empty leaf FIFOs and vote queues, mean-shift and pose output idle. Otherwise it is refused (see the interface note).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low and may be asserted at any time. Each is synchronized on both edges by a two-stage synchronizer without an asynchronous clear, so every register of a domain enters and leaves reset on the same clock edge. ``test_mode`` bypasses the synchronizers. The engines receive the top's synchronized core reset through one more register.
+
+Each reset must last at least 32 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer. That covers both synchronizers, the engines' extra register, and the other domain's view of the handshake.
+
+=================  ===================================================================================
+Reset              Effect
+=================  ===================================================================================
+``rst_n`` alone    The core, engines included, returns to its reset state and register reset values. Frames in progress, votes and poses are lost; SRAM contents (models, votes) are kept but never read as results, since the vote counts start at 0. ``depth_ready`` and ``pose_valid`` are low during the reset. An APB access during it ends with ``apb_pslverr`` and no effect. After it the core side takes no request until it has seen the request low.
+``presetn`` alone  The APB side returns to idle; core registers keep their values. An access in progress is dropped: a write whose request already reached the core is done exactly once, otherwise not at all. After an error completion the APB side raises no request until the acknowledge is low.
+both               Both of the above.
+=================  ===================================================================================
+
+An APB access that starts in the first ``pclk`` cycle after ``presetn`` rises waits with ``apb_pready`` low until the APB side leaves reset, and is then served. An access that starts while the APB side still sees the core in reset (up to three ``pclk`` cycles after the core leaves reset) ends with ``apb_pslverr`` and no effect; a later one is served.
