@@ -1,0 +1,295 @@
+// Leaf record merge: per-engine credit FIFOs, vote filter and per-bank vote queues.
+module fve_leaf_merge (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [3:0]   leaf_valid,
+  input  logic [255:0] leaf_data,
+  output logic [3:0]   leaf_credit,
+  input  logic [15:0]  joint_full,
+  input  logic [175:0] joint_weakest,
+  output logic [3:0]   queue_valid,
+  output logic [243:0] queue_data,
+  input  logic [3:0]   queue_ready,
+  output logic         queues_empty,
+  output logic         frame_end_valid,
+  output logic         frame_end_flush,
+  input  logic         frame_end_ready,
+  output logic         conflicts_add_valid,
+  output logic [31:0]  conflicts_add,
+  output logic         merge_idle
+);
+
+  localparam int STORE_DEPTH = 7;          // with the head register, 8 records an engine
+  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_BITS  = 61;
+
+  logic frame_end_accept;
+
+  // INPUT REGISTERS
+  // The joint's filter state is looked up on the way in and compared in the
+  // next cycle. It is cleared with the swap, like the state it copies.
+  logic [3:0]  in_valid;
+  logic [63:0] in_data [4];
+  logic [3:0]  in_full;
+  logic [10:0] in_weakest [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 4'd0;
+    end else begin
+      in_valid <= leaf_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      in_data[engine]    <= leaf_data[64*engine +: 64];
+      in_full[engine]    <= joint_full[leaf_data[64*engine+1 +: 4]] && !frame_end_accept;
+      in_weakest[engine] <= joint_weakest[11*leaf_data[64*engine+1 +: 4] +: 11];
+    end
+  end
+
+  // FILTER
+  // A vote is dropped on arrival when its joint holds 64 votes and its weight
+  // is below the joint's weakest kept weight. Votes that arrive behind a
+  // marker still held here belong to a later frame and always pass.
+  logic [3:0] markers [4];                 // markers stored and not yet taken
+  logic [3:0] drop;
+  logic [3:0] write;
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      drop[engine]  = in_valid[engine] && !in_data[engine][0] && (markers[engine] == 4'd0) && in_full[engine] && (in_data[engine][15:5] < in_weakest[engine]);
+      write[engine] = in_valid[engine] && !drop[engine];
+    end
+  end
+
+  // ENGINE FIFOS
+  // Seven stored records and a head register. A record may be written into
+  // the slot at the write pointer before the filter has decided, because with
+  // the credits that slot is always free; only the pointer waits for the filter.
+  logic [63:0] store [4][STORE_DEPTH];
+  logic [2:0]  store_wptr [4];
+  logic [2:0]  store_rptr [4];
+  logic [2:0]  store_count [4];
+  logic [3:0]  head_valid;
+  logic [63:0] head [4];
+  logic [63:0] store_out [4];
+  logic [3:0]  head_load;
+  logic [3:0]  head_pop;
+  logic [3:0]  owed [4];                   // credits not yet returned
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      head_load[engine] = (store_count[engine] != 3'd0) && (!head_valid[engine] || head_pop[engine]);
+      store_out[engine] = store[engine][STORE_DEPTH-1];
+      for (int slot = 0; slot < STORE_DEPTH - 1; slot++) begin
+        if (store_rptr[engine] == 3'(slot)) begin
+          store_out[engine] = store[engine][slot];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        store_wptr[engine]  <= 3'd0;
+        store_rptr[engine]  <= 3'd0;
+        store_count[engine] <= 3'd0;
+        markers[engine]     <= 4'd0;
+        owed[engine]        <= 4'd0;
+      end
+      head_valid  <= 4'd0;
+      leaf_credit <= 4'd0;
+    end else begin
+      for (int engine = 0; engine < 4; engine++) begin
+        logic [3:0] returned;
+        returned = owed[engine] + {3'd0, drop[engine]} + {3'd0, head_pop[engine]};
+        leaf_credit[engine] <= returned != 4'd0;
+        owed[engine]        <= (returned != 4'd0) ? (returned - 4'd1) : 4'd0;
+        if (write[engine]) begin
+          store_wptr[engine] <= (store_wptr[engine] == 3'(STORE_DEPTH - 1)) ? 3'd0 : (store_wptr[engine] + 3'd1);
+        end
+        if (head_load[engine]) begin
+          store_rptr[engine] <= (store_rptr[engine] == 3'(STORE_DEPTH - 1)) ? 3'd0 : (store_rptr[engine] + 3'd1);
+        end
+        store_count[engine] <= store_count[engine] + {2'd0, write[engine]} - {2'd0, head_load[engine]};
+        if (head_load[engine]) begin
+          head_valid[engine] <= 1'b1;
+        end else if (head_pop[engine]) begin
+          head_valid[engine] <= 1'b0;
+        end
+        markers[engine] <= markers[engine] + {3'd0, write[engine] && in_data[engine][0]} - {3'd0, frame_end_accept};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      if (in_valid[engine]) begin
+        store[engine][store_wptr[engine]] <= in_data[engine];
+      end
+      if (head_load[engine]) begin
+        head[engine] <= store_out[engine];
+      end
+    end
+  end
+
+  // BANK ARBITRATION
+  // Each bank takes one vote a cycle; among the heads that name it, priority
+  // rotates to the engine after the last one served.
+  logic [3:0] head_marker;
+  logic [3:0] head_vote;
+  logic [3:0] queue_room;
+  logic [3:0] request [4];
+  logic [3:0] granted;
+  logic [1:0] pointer [4];
+  logic [3:0] push;
+  logic [1:0] push_engine [4];
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      head_marker[engine] = head_valid[engine] && head[engine][0];
+      head_vote[engine]   = head_valid[engine] && !head[engine][0];
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        request[bank][engine] = head_vote[engine] && (head[engine][2:1] == 2'(bank)) && queue_room[bank];
+      end
+    end
+  end
+
+  always_comb begin
+    granted = 4'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic found;
+      found             = 1'b0;
+      push_engine[bank] = 2'd0;
+      for (int offset = 0; offset < 4; offset++) begin
+        logic [1:0] engine;
+        engine = pointer[bank] + 2'(offset);
+        if (!found && request[bank][engine]) begin
+          found             = 1'b1;
+          push_engine[bank] = engine;
+        end
+      end
+      push[bank] = found;
+      if (found) begin
+        granted[push_engine[bank]] = 1'b1;
+      end
+    end
+  end
+
+  assign head_pop = granted | (head_marker & {4{frame_end_accept}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        pointer[bank] <= 2'd0;
+      end
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (push[bank]) begin
+          pointer[bank] <= push_engine[bank] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // BANK QUEUES
+  // Entry: local joint 60:59, weight 58:48, X 47:32, Y 31:16, Z 15:0.
+  logic [QUEUE_BITS-1:0] queue_mem [4][QUEUE_DEPTH];
+  logic                  queue_wptr [4];
+  logic                  queue_rptr [4];
+  logic [1:0]            queue_count [4];
+  logic [QUEUE_BITS-1:0] push_data [4];
+  logic [3:0]            pop;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      push_data[bank]   = {head[push_engine[bank]][4:3], head[push_engine[bank]][15:5], head[push_engine[bank]][31:16], head[push_engine[bank]][47:32], head[push_engine[bank]][63:48]};
+      queue_room[bank]  = queue_count[bank] != 2'(QUEUE_DEPTH);
+      queue_valid[bank] = queue_count[bank] != 2'd0;
+      queue_data[QUEUE_BITS*bank +: QUEUE_BITS] = queue_mem[bank][queue_rptr[bank]];
+      pop[bank]         = queue_valid[bank] && queue_ready[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        queue_wptr[bank]  <= 1'b0;
+        queue_rptr[bank]  <= 1'b0;
+        queue_count[bank] <= 2'd0;
+      end
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (push[bank]) begin
+          queue_wptr[bank] <= !queue_wptr[bank];
+        end
+        if (pop[bank]) begin
+          queue_rptr[bank] <= !queue_rptr[bank];
+        end
+        queue_count[bank] <= queue_count[bank] + {1'b0, push[bank]} - {1'b0, pop[bank]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (push[bank]) begin
+        queue_mem[bank][queue_wptr[bank]] <= push_data[bank];
+      end
+    end
+  end
+
+  assign queues_empty = (queue_count[0] == 2'd0) && (queue_count[1] == 2'd0) && (queue_count[2] == 2'd0) && (queue_count[3] == 2'd0);
+
+  // FRAME END
+  // The four conflict counts are added in two steps while the markers wait,
+  // and go out as one saturated sum, which the saturating counter behind it
+  // treats the same as four separate additions.
+  logic        all_markers;
+  logic        sums_ready;
+  logic [32:0] pair_sum [2];
+  logic [33:0] conflict_sum;
+
+  assign all_markers      = head_marker == 4'hF;
+  assign frame_end_valid  = all_markers && sums_ready;
+  assign frame_end_flush  = head[0][1] || head[1][1] || head[2][1] || head[3][1];
+  assign frame_end_accept = frame_end_valid && frame_end_ready;
+  assign conflict_sum     = {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sums_ready          <= 1'b0;
+      conflicts_add_valid <= 1'b0;
+      conflicts_add       <= 32'd0;
+    end else begin
+      sums_ready          <= all_markers && !frame_end_accept;
+      conflicts_add_valid <= frame_end_accept;
+      if (frame_end_accept) begin
+        conflicts_add <= (conflict_sum[33:32] != 2'd0) ? 32'hFFFF_FFFF : conflict_sum[31:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_sum[0] <= {1'b0, head[0][47:16]} + {1'b0, head[1][47:16]};
+    pair_sum[1] <= {1'b0, head[2][47:16]} + {1'b0, head[3][47:16]};
+  end
+
+  assign merge_idle = (leaf_valid == 4'd0) && (in_valid == 4'd0) && (head_valid == 4'd0) && queues_empty && !conflicts_add_valid
+                      && (store_count[0] == 3'd0) && (store_count[1] == 3'd0) && (store_count[2] == 3'd0) && (store_count[3] == 3'd0);
+
+  // ASSERTIONS
+  for (genvar engine = 0; engine < 4; engine++) begin : check_engine
+    a_store_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid[engine] |-> (store_count[engine] != 3'(STORE_DEPTH)) || head_load[engine]);
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : check_bank
+    a_queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push[bank] |-> queue_count[bank] != 2'(QUEUE_DEPTH));
+  end
+
+endmodule
