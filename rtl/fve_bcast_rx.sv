@@ -1,0 +1,225 @@
+// Broadcast receiver that queues words and writes them into the window.
+module fve_bcast_rx
+  import fve_engine_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_rst_n,     // the engine's reset pin, for the input register
+  input  logic         scan_en,
+
+  input  logic         bcast_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [191:0] bcast_data,     // reserved bits, first-word flag and valid flags are not needed
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         bcast_credit,
+
+  input  logic [5:0]   retire_line,
+
+  // window write staging
+  output logic         write_load,
+  output logic [3:0]   write_bank,
+  output logic [7:0]   write_address,
+  output logic [127:0] write_data,
+  input  logic         write_busy,
+  input  logic         write_done,
+
+  // written lines and frame ends
+  output logic         line_push,
+  output line_info_t   line_info,
+  input  logic         line_room,
+  output logic         end_push,
+  output frame_end_t   end_info,
+  input  logic         end_room,
+  output logic [5:0]   write_line,     // every line before it is written
+
+  output logic         busy
+);
+
+  // INPUT REGISTER
+  bcast_word_t arrived;
+  bcast_word_t incoming;
+  logic        incoming_valid;
+
+  assign arrived.flush     = bcast_data[155];
+  assign arrived.frame_end = bcast_data[154];
+  assign arrived.line_end  = bcast_data[153];
+  assign arrived.sensor    = bcast_data[151];
+  assign arrived.line      = bcast_data[150:142];
+  assign arrived.word      = bcast_data[141:136];
+  assign arrived.depth     = bcast_data[127:0];
+
+  fve_gated_register #(
+    .WIDTH ($bits(bcast_word_t))
+  ) u_incoming (
+    .clk         (clk),
+    .enable      (bcast_valid),
+    .test_enable (scan_en),
+    .d           (arrived),
+    .q           (incoming)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      incoming_valid <= 1'b0;
+    end else begin
+      incoming_valid <= bcast_valid;
+    end
+  end
+
+  // FIFO
+  bcast_word_t fifo [BCAST_DEPTH];
+  logic [2:0]  fifo_read;
+  logic [2:0]  fifo_write;
+  logic [3:0]  fifo_count;
+  logic        fifo_pop;
+  bcast_word_t head;
+
+  for (genvar entry = 0; entry < BCAST_DEPTH; entry++) begin : g_fifo
+    fve_gated_register #(
+      .WIDTH ($bits(bcast_word_t))
+    ) u_entry (
+      .clk         (clk),
+      .enable      (incoming_valid && fifo_write == 3'(entry)),
+      .test_enable (scan_en),
+      .d           (incoming),
+      .q           (fifo[entry])
+    );
+  end
+
+  assign head = fifo[fifo_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_read    <= '0;
+      fifo_write   <= '0;
+      fifo_count   <= '0;
+      bcast_credit <= 1'b0;
+    end else begin
+      if (incoming_valid) begin
+        fifo_write <= fifo_write + 3'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read <= fifo_read + 3'd1;
+      end
+      fifo_count   <= fifo_count + 4'(incoming_valid) - 4'(fifo_pop);
+      bcast_credit <= fifo_pop;
+    end
+  end
+
+  // HEAD WORD
+  // One word at a time goes to the window; its line is recorded once the
+  // bank has taken the write.
+  typedef struct packed {
+    logic       frame_end;
+    logic       line_end;
+    logic       sensor;
+    logic [8:0] line;
+    logic [5:0] word;
+  } written_t;
+
+  logic        outstanding;
+  written_t    written;
+  logic        partial;
+  logic        head_ready;
+  logic        write_allowed;
+
+  assign head_ready = (fifo_count != 4'd0) && !outstanding && !write_busy;
+
+  always_comb begin
+    fifo_pop   = 1'b0;
+    write_load = 1'b0;
+    if (head_ready) begin
+      if (head.flush) begin
+        fifo_pop = line_room && end_room;
+      end else if (write_allowed
+                && (line_room || !head.line_end)
+                && (end_room || !head.frame_end)) begin
+        fifo_pop   = 1'b1;
+        write_load = 1'b1;
+      end
+    end
+  end
+
+  assign write_bank    = window_bank(write_line, head.word);
+  assign write_address = window_address(write_line, head.word);
+  assign write_data    = head.depth;
+
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      written.frame_end <= head.frame_end;
+      written.line_end  <= head.line_end;
+      written.sensor    <= head.sensor;
+      written.line      <= head.line;
+      written.word      <= head.word;
+    end
+  end
+
+  logic       flush_taken;
+  logic       line_written;
+  logic [5:0] write_line_next;
+
+  assign flush_taken     = fifo_pop && head.flush;
+  assign line_written    = write_done && written.line_end;
+  assign write_line_next = (line_written || (flush_taken && partial)) ? line_next(write_line) : write_line;
+
+  // Write rule, registered. It is taken from the next write line, and the
+  // retire line only moves forward, so a permission is never a cycle late
+  // in the unsafe direction.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_allowed <= 1'b0;
+    end else begin
+      write_allowed <= line_distance(write_line_next, retire_line) <= 6'd24;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 1'b0;
+      partial     <= 1'b0;
+      write_line  <= '0;
+      line_push   <= 1'b0;
+      end_push    <= 1'b0;
+    end else begin
+      outstanding <= write_load || (outstanding && !write_done);
+      if (write_load) begin
+        partial <= 1'b1;
+      end
+      if (line_written || flush_taken) begin
+        partial <= 1'b0;
+      end
+      write_line  <= write_line_next;
+      line_push   <= line_written || flush_taken;
+      end_push    <= (write_done && written.frame_end) || flush_taken;
+    end
+  end
+
+  // A flush that cuts a line drops the line; one between lines carries no line.
+  always_ff @(posedge clk) begin
+    if (flush_taken) begin
+      line_info.no_line   <= !partial;
+      line_info.frame_end <= 1'b1;
+      line_info.sensor    <= written.sensor;
+      line_info.line      <= written.line;
+      line_info.last_word <= written.word;
+      end_info.flush      <= 1'b1;
+      end_info.last_line  <= written.line;
+    end else if (write_done) begin
+      line_info.no_line   <= 1'b0;
+      line_info.frame_end <= written.frame_end;
+      line_info.sensor    <= written.sensor;
+      line_info.line      <= written.line;
+      line_info.last_word <= written.word;
+      end_info.flush      <= 1'b0;
+      end_info.last_line  <= written.line;
+    end
+  end
+
+  assign busy = incoming_valid || (fifo_count != 4'd0) || outstanding || partial;
+
+  // CHECKS
+  // A word beyond the credits would overwrite the oldest FIFO entry.
+  a_credit : assert property (@(posedge clk) disable iff (!rst_n)
+    incoming_valid |-> fifo_count != 4'(BCAST_DEPTH));
+
+endmodule
