@@ -91,9 +91,11 @@ Window
 
 Lines are numbered by a counter n in each engine that starts at 0 at reset and runs on across frames; the frame's own line number serves only for the frame-edge bounds. The window holds 48 lines of up to 64 words. Word w of line n lives in bank (n + 5w) mod 12, at address 64 x ((n div 12) mod 4) + w. Each word has exactly one place, and the words near one pixel spread over the banks, including at long range where the offsets shrink.
 
-Write rule. Line n + 24 may be written once no pixel of line n - 1 or earlier is in flight in any lane or waiting for release. This is the only flow control on the broadcast, through the FIFO and its credits.
+Write rule. Line n + 24 may be written once no pixel of line n - 1 or earlier is in flight in any lane or waiting for release. This is the only flow control on the broadcast, through the FIFO and its credits. A pixel stops holding its lines after its last node test, before its leaf is read. The lanes' oldest lines are gathered every four cycles, so a write can come a few cycles later than the rule allows, never earlier.
 
 Release rule. A pixel of line n is released to the lanes once line n + 23 is fully written, or once the last line of n's frame is written. A pixel of a frame is released only after every lane has finished every pixel of the previous frame and the previous frame's marker is queued in `fve_leaf_tx`. So no probe meets an unwritten line, the last lines of a frame are classified without waiting for the next frame, and no vote of a frame overtakes one of the frame before.
+
+A line counts as written only when its last word is in the window. "Released" means read by the dispatcher, which reads each centre word once. A line shorter than FRAME_WIDTH is dispatched up to its last word. Pixels of a longer line past FRAME_WIDTH are classified, and their probes at or past the width read the background.
 
 Dispatch and lanes
 ------------------
@@ -122,7 +124,18 @@ A lane holds ten pixel slots in a barrel and starts one test a cycle. A probe th
 Crossbar
 ~~~~~~~~
 
-The crossbar joins 2 x LANES probe ports to the twelve banks. Each bank serves one request a cycle. Re-issued probes come first; among equals, priority rotates by one port each cycle. Probes to the same word of a bank in one cycle share the read. The grant travels back with the data at a fixed latency, so nothing already in flight depends on later arbitration. A window write takes its bank only in a cycle with no probe on it.
+The crossbar joins 2 x LANES probe ports to the twelve banks. Each bank serves one request a cycle. Re-issued probes come first; among equals, priority rotates by one port each cycle. Probes to the same word of a bank in one cycle share the read. The grant travels back with the data at a fixed latency, so nothing already in flight depends on later arbitration. A window write takes its bank only in a cycle with no probe on it, and the dispatcher's centre read only in a cycle with neither a probe nor a write on it. The bank-conflict count of a frame counts every probe request that loses arbitration, re-issued ones included.
+
+Engine boundary
+~~~~~~~~~~~~~~~
+
+- The engine registers ``rst_n`` once more before it fans out. Its port input registers take a transfer in the first cycle after reset. ``status_idle`` is 1 during and right after reset.
+- A frame ends at a word with the last-word-of-frame bit or the flush bit. The engine reads neither the first-word bit, the valid flags (validity is a depth other than 0) nor the reserved bits.
+- ``bcast_credit`` pulses when a word leaves the FIFO for the window's write register.
+- A flush word ends the frame in progress. Lines already read by the dispatcher are classified and give votes, a partial line is abandoned and the line counter moves on, and the marker carries the flush bit. A flush word outside a frame gives a marker with the flush bit and no votes.
+- A load beat while the engine is not idle is dropped and sets ``status_error``. Beats for a lane at or above LANES, or for target 3, are ignored. One 128-bit staging register serves both SRAM targets and all lanes, and a dropped beat leaves it unchanged.
+- A reset of the engine returns its configuration registers to their reset values and keeps the SRAMs.
+- Queues: 4 pixels and 4 votes a lane, 32 written lines, and 4 frame ends.
 
 Vote path
 ---------
@@ -142,7 +155,12 @@ Frames, run, flush and loads
 - A beat outside a frame without ``depth_sof`` is taken and dropped, and sets STATUS.geometry_error.
 - A line whose beat count differs from FRAME_WIDTH / 4, or a frame whose line count differs from FRAME_HEIGHT, sets STATUS.geometry_error. Beats past the 128th of a line are dropped. A line that ends on the first beat of a word sends the word with its upper four depths 0. The frame is still processed, with probes into missing words reading undefined depths.
 - A write of 1 to CONTROL.flush ends the frame in progress, if any, as discarded: the ingest sends a flush word, the engines drop the frame's pixels that are not yet released, finish those in flight and send a marker with the flush bit, and the top discards the frame's votes and sends no pose. Later beats of that frame, up to a new ``depth_sof``, are dropped.
-- A load (a write of LOAD_DATA or of an engine configuration register) is taken only while run is clear, no frame is in progress, and every unit is idle: every engine's ``status_idle``, empty leaf FIFOs and vote queues, mean-shift and pose output idle. Otherwise it is refused (see the interface note).
+- A first beat of a frame inside a frame is ignored and sets STATUS.geometry_error. A last beat of a frame without the last-beat-of-line flag also ends the line. Frames longer than 511 lines keep line number 511 for the rest. A flush outside a frame has no effect. After a flush, beats up to the next first beat of a frame are dropped and set STATUS.geometry_error.
+- PIXELS counts four pixels for every accepted beat, in a frame or not. CONFLICTS adds the four markers' counts once per frame end. All five counters saturate at 2^32 - 1.
+- DEPTH_MIN, DEPTH_MAX and FRAME_HEIGHT take effect at once. The mean-shift settings are taken when a frame's mean-shift starts.
+- The swap of the vote halves waits until mean-shift has handed all 16 beats of the previous pose to the pose output.
+- A load (a write of LOAD_DATA or of an engine configuration register) is taken only while run is clear, no frame is in progress, and every unit is idle: every engine's ``status_idle``, empty leaf FIFOs and vote queues, mean-shift and pose output idle. Otherwise it is refused (see the interface note). STATUS.idle is set only after the units have been idle for eight consecutive cycles, because the idle signals of the engines and of the top pass through different numbers of registers.
+- Configuration registers keep the written value cut to the field width, with no range check. MS_ITERATIONS reads back as written. LOAD_DATA reads 0. A write to a read-only register is ignored without an error. A write of CONTROL with both run and flush set does both.
 
 Resets
 ------
@@ -159,4 +177,8 @@ Reset              Effect
 both               Both of the above.
 =================  ===================================================================================
 
-An APB access that starts in the first ``pclk`` cycle after ``presetn`` rises waits with ``apb_pready`` low until the APB side leaves reset, and is then served. An access that starts while the APB side still sees the core in reset (up to three ``pclk`` cycles after the core leaves reset) ends with ``apb_pslverr`` and no effect; a later one is served.
+An access takes five ``pclk`` cycles from its setup phase (three wait states), and six back to back. The engines' extra reset register is not bypassed by ``test_mode``.
+
+A transfer that the master still presents when ``presetn`` rises is served as a new access, so a write held across an APB reset can be done once before the reset and once after it. A master that abandons a transfer when it asserts ``presetn`` can still see it performed once, when its request had reached the core in the two ``pclk`` cycles that the synchronizer takes. If the core is reset after it has performed an access but before the APB side has seen the acknowledge, the access ends with ``apb_pslverr``. Register effects are then undone by the reset, but a LOAD_DATA beat may already have written an engine SRAM word.
+
+An APB access that starts in the first ``pclk`` cycle after ``presetn`` rises waits with ``apb_pready`` low until the APB side leaves reset, and is then served. The core's synchronized reset ends two ``clk`` cycles after ``rst_n`` rises. An access whose setup phase is sampled at the first or second ``pclk`` edge after that ends with ``apb_pslverr`` and no effect; from the third edge on it is served. A reset shorter than the minimum can leave the handshake waiting until the next full-length reset.
