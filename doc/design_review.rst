@@ -15,9 +15,9 @@ R1    424 = 8 x 48 + 40, so slots taken from the frame's line     high      Wind
 R2    A lane hold lets a bank output register take another       high      No barrel stall. A lost probe is re-issued on its slot's next    engine:collide; placed timing of the
       lane's word, and lane-to-arbiter-to-lane with a 1,200-flop            turn with priority; the return path has a fixed latency.          request path at SS
       hold does not fit in 714 ps (about 810 ps at SS).
-R3    16 lanes give 1.33 votes a cycle into a merge of one a      high      Filter on all four FIFO heads against each joint's weakest       top:votes, top:workload
-      cycle, and each replacement holds a bank for nine cycles.             kept weight; one queue for each vote bank; exact re-check in
-                                                                            the aggregator.
+R3    16 lanes give 1.33 votes a cycle into a merge of one a      high      Filter on all four FIFO heads against each joint's smallest      top:votes, top:workload
+      cycle, and each replacement holds a bank for nine cycles.             kept key; one queue for each vote bank; a six-level tournament
+                                                                            makes a replacement seven bank cycles.
 R4    A lane starting line n+1 probes line n+24 before it is      high      Line n+24 is written once no pixel of line n-1 or earlier is     engine:apart, engine:ideal
       written; the strict rule also drains every barrel (12.28              in flight; a pixel of line n is released once line n+23 is
       cycles a pixel).                                                      written.
@@ -45,19 +45,19 @@ ID    Failing case                                                Severity  Fix 
 S1    With no frame after it, a frame's last 23 lines wait for    high      Once a frame's last line is written, all its remaining lines     engine:frames, top:stopload
       lines that never come: no marker, no pose, and the engines            are released; probes below the frame read the background.
       never become idle, so every load is refused.
-S2    Lanes that reach frame N+1 first send its votes before      high      No pixel of frame N+1 is released until every lane has           engine:frames, top:workload
+S2    Lanes that reach frame N+1 first send its votes before      high      No pixel of frame N+1 is released until every lane has           engine:frames, top:frames
       another lane's last votes and marker of frame N, and the              finished frame N and its marker is queued.
       top counts them in frame N.
-S3    The halves swap while votes of frame N still wait in a      medium    Swap only when every bank queue and update is done; the swap     top:votes
-      bank queue; the filter keeps frame N's weakest weights and            clears the filter's weakest weights and full flags.
+S3    The halves swap while votes of frame N still wait in a      medium    Swap only when every bank queue and update is done; the swap     top:votes, top:frames
+      bank queue; the filter keeps frame N's weakest weights and            clears the filter's smallest keys and full flags.
       drops frame N+1 votes.
 S4    An asynchronous reset assertion reaches the synchronous     medium    Both edges of each reset pass a plain two-stage synchronizer,    top:resets; crossing check
       resets of the held address, data and request at different            so a domain enters and leaves reset on one edge.
       times, so a request can carry partly cleared data.
-S5    "Ties keep the older vote" needs ages that are not stored,  medium    Votes are ranked by (weight, X, Y, Z); the filter drops only     top:votes
-      and arrival order depends on timing, so one frame can give            strictly lower weights. The kept set is order-independent.
-      two poses.
-S6    A scaled offset beyond 23 lines or 63 pixels has no         low       Each scaled component is clamped to +-63 pixels and +-23 lines   engine:short, engine:workload
+S5    "Ties keep the older vote" needs ages that are not stored,  medium    Votes are ranked by (weight, X, Y, Z); the filter drops only     top:votes, top:ties
+      and arrival order depends on timing, so one frame can give            votes whose key is not above the smallest kept key. The kept
+      two poses.                                                            set is order-independent.
+S6    A scaled offset beyond 23 lines or 63 pixels has no         low       Each scaled component is clamped to +-63 pixels and +-23 lines   engine:short, top:clamp
       defined result, and forest training must match the                   before the frame bounds; the rule is part of the model
       hardware.                                                             definition.
 ====  ==========================================================  ========  ===============================================================  ==========================================

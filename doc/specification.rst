@@ -11,8 +11,8 @@ The two sensors give 120 frames a second each at 512 x 424, merged into one stre
 Top, along the data flow:
 
 - `fve_depth_in` registers the depth port at the west pins and pipelines it to the spine centre.
-- `fve_ingest` checks the geometry, marks invalid depths, packs two beats into one 8-pixel word with its context, and broadcasts it to the four engines when all four hold a credit.
-- `fve_leaf_merge` keeps a credit FIFO for each engine, filters the votes against each joint's weakest kept weight, and queues the passing votes by vote bank.
+- `fve_ingest` checks the geometry, marks invalid depths, packs two beats into one 8-pixel word with its context (in the way of the word repacker, ASTRON dp_repack_data), and broadcasts it to the four engines when all four hold a credit.
+- `fve_leaf_merge` keeps a credit FIFO for each engine, filters the votes against each joint's smallest kept key, and queues the passing votes by vote bank.
 - `fve_vote_agg` keeps the 64 strongest votes of each joint in eight `fakeram_256x64` banks, in two halves that swap at each frame end.
 - `fve_meanshift` runs up to eight mean-shift iterations for each joint and `fve_pose_out` sends the pose.
 - `fve_apb`, `fve_regs` and `fve_model_load` hold the registers and load the models.
@@ -140,11 +140,11 @@ Engine boundary
 Vote path
 ---------
 
-`fve_leaf_tx` sends an engine's votes of a frame in any order, then its end-of-frame marker. `fve_leaf_merge` compares all four FIFO heads in one cycle with their joints' weakest kept weight, and drops a vote only when its joint holds 64 votes and its weight is strictly below that weight. The filter's copy of a weakest weight may be a few cycles old; within a frame it can only rise, so a stale copy drops nothing that would have entered. Passing votes go to one queue for each vote bank. An engine's marker stops its FIFO until all four engines have delivered theirs.
+`fve_leaf_tx` sends an engine's votes of a frame in any order, then its end-of-frame marker. `fve_leaf_merge` registers each record on arrival together with its joint's full flag and smallest kept key, and in the next cycle drops a vote only when its joint holds 64 votes and its key is not larger than that smallest key. Such a vote could never enter, so the filter changes no result. The filter's copy of a smallest key may be a few cycles old; within a frame it can only rise, so a stale copy drops nothing that would have entered. Passing votes go to one queue for each vote bank, served round-robin over the engines in the way of the framed round-robin multiplexer (ASTRON dp_mux, "Purpose" and "Description", mode 0). An engine's marker stops its FIFO until all four engines have delivered theirs.
 
-Joint j's 64 slots lie in bank j mod 4 of the filling half, at addresses 64 x (j div 4) to 64 x (j div 4) + 63. Per joint and half the aggregator keeps a count; for the filling half it also keeps, for each group of eight slots, the group's smallest key and its slot. A replacement writes the new vote and reads the group's eight records again to find the new smallest key.
+Joint j's 64 slots lie in bank j mod 4 of the filling half, at addresses 64 x (j div 4) to 64 x (j div 4) + 63. Per joint and half the aggregator keeps a count; for the filling half it also keeps the joint's smallest key and a tournament of six levels over the 64 slots, each node holding the slot of the smallest key below it (120 bits of flops a joint). While a joint fills, each vote is written to the next slot and the tournament is built as it goes. A replacement writes the new vote into the smallest key's slot and reads the smallest record of the sibling subtree at each level, seven bank cycles in all. The next vote of the same joint is decided nine cycles after a replacement, and a vote of another joint in the same bank seven cycles after it.
 
-At the fourth marker the aggregator waits until every bank queue and update is finished, and then swaps the halves with their counts, and clears the filter's weakest weights and full flags before any engine FIFO restarts. The swap also waits while mean-shift still reads the other half. The new filling half's counts start at 0, so nothing of an older frame or from power-up is ever read. When any of the four markers has its flush bit set, the filling half is discarded instead: its counts are cleared and no pose is sent.
+At the fourth marker the aggregator waits until every bank queue and update is finished, and then swaps the halves with their counts, and clears the filter's smallest keys and full flags before any engine FIFO restarts. The swap also waits while mean-shift still reads the other half. The new filling half's counts start at 0, so nothing of an older frame or from power-up is ever read. When any of the four markers has its flush bit set, the filling half is discarded instead: its counts are cleared and no pose is sent.
 
 Mean-shift uses four kernel lanes, lane b serving the joints of bank b, one vote a cycle each, reading only the slots below the joint's count.
 

@@ -166,6 +166,22 @@ module fve_depth_in (
   assign depth_in_idle = !pin_valid && (wire_valid == '0) && (fifo_count == 3'd0) && !flush_pending;
 
   // ASSERTIONS
-  a_fifo_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fifo_push |-> (fifo_count < 3'(FIFO_DEPTH)) || fifo_pop);
+  // Checks start one cycle after the first reset has acted, since a random
+  // start state breaks them before it. Nothing else reads these two flags, so
+  // synthesis removes them.
+  logic reset_seen;
+  logic checking;
+
+  initial reset_seen = 1'b0;
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
+  a_fifo_room : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) fifo_push |-> (fifo_count < 3'(FIFO_DEPTH)) || fifo_pop);
 
 endmodule

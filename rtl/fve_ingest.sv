@@ -306,6 +306,22 @@ module fve_ingest (
   assign ingest_idle     = depth_in_idle && !b_valid && !in_frame && !word_valid && !bcast_valid && credits_home;
 
   // ASSERTIONS
-  a_hold_only_word63 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word_hold |-> word_valid && (word[141:136] == 6'd63));
+  // Checks start one cycle after the first reset has acted, since a random
+  // start state breaks them before it. Nothing else reads these two flags, so
+  // synthesis removes them.
+  logic reset_seen;
+  logic checking;
+
+  initial reset_seen = 1'b0;
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
+  a_hold_only_word63 : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) word_hold |-> word_valid && (word[141:136] == 6'd63));
 
 endmodule

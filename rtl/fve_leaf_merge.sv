@@ -6,7 +6,7 @@ module fve_leaf_merge (
   input  logic [255:0] leaf_data,
   output logic [3:0]   leaf_credit,
   input  logic [15:0]  joint_full,
-  input  logic [175:0] joint_weakest,
+  input  logic [943:0] joint_min_key,
   output logic [3:0]   queue_valid,
   output logic [243:0] queue_data,
   input  logic [3:0]   queue_ready,
@@ -25,42 +25,67 @@ module fve_leaf_merge (
 
   logic frame_end_accept;
 
-  // INPUT REGISTERS
-  // The joint's filter state is looked up on the way in and compared in the
-  // next cycle. It is cleared with the swap, like the state it copies.
+  // PORT REGISTERS
+  // Records from the engines are registered with no logic in front, since
+  // they arrive over the long run from each engine's corner.
+  logic [3:0]  port_valid;
+  logic [63:0] port_data [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 4'd0;
+    end else begin
+      port_valid <= leaf_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      port_data[engine] <= leaf_data[64*engine +: 64];
+    end
+  end
+
+  // FILTER STATE
+  // The joint's full flag and smallest kept key are looked up here and
+  // compared in the next cycle. A lookup in the cycle of the swap is cleared,
+  // like the state it copies.
   logic [3:0]  in_valid;
   logic [63:0] in_data [4];
   logic [3:0]  in_full;
-  logic [10:0] in_weakest [4];
+  logic [58:0] in_min_key [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 4'd0;
     end else begin
-      in_valid <= leaf_valid;
+      in_valid <= port_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < 4; engine++) begin
-      in_data[engine]    <= leaf_data[64*engine +: 64];
-      in_full[engine]    <= joint_full[leaf_data[64*engine+1 +: 4]] && !frame_end_accept;
-      in_weakest[engine] <= joint_weakest[11*leaf_data[64*engine+1 +: 4] +: 11];
+      in_data[engine]    <= port_data[engine];
+      in_full[engine]    <= joint_full[port_data[engine][4:1]] && !frame_end_accept;
+      in_min_key[engine] <= joint_min_key[59*port_data[engine][4:1] +: 59];
     end
   end
 
   // FILTER
-  // A vote is dropped on arrival when its joint holds 64 votes and its weight
-  // is below the joint's weakest kept weight. Votes that arrive behind a
-  // marker still held here belong to a later frame and always pass.
-  logic [3:0] markers [4];                 // markers stored and not yet taken
-  logic [3:0] drop;
-  logic [3:0] write;
+  // A vote is dropped on arrival when its joint holds 64 votes and its key is
+  // not above the joint's smallest kept key, so it could never enter. Keys
+  // compare as unsigned numbers once the sign bits of X, Y and Z are flipped.
+  // Votes that arrive behind a marker still held here belong to a later frame
+  // and always pass.
+  logic [3:0]  markers [4];                // markers stored and not yet taken
+  logic [58:0] in_key [4];
+  logic [3:0]  drop;
+  logic [3:0]  write;
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      drop[engine]  = in_valid[engine] && !in_data[engine][0] && (markers[engine] == 4'd0) && in_full[engine] && (in_data[engine][15:5] < in_weakest[engine]);
-      write[engine] = in_valid[engine] && !drop[engine];
+      in_key[engine] = {in_data[engine][15:5], !in_data[engine][31], in_data[engine][30:16], !in_data[engine][47], in_data[engine][46:32], !in_data[engine][63], in_data[engine][62:48]};
+      drop[engine]   = in_valid[engine] && !in_data[engine][0] && (markers[engine] == 4'd0) && in_full[engine] && (in_key[engine] <= in_min_key[engine]);
+      write[engine]  = in_valid[engine] && !drop[engine];
     end
   end
 
@@ -103,32 +128,46 @@ module fve_leaf_merge (
       head_valid  <= 4'd0;
       leaf_credit <= 4'd0;
     end else begin
+      // The filter and the bank grants decide late in the cycle, so they
+      // only select among counts formed from the registers.
       for (int engine = 0; engine < 4; engine++) begin
-        logic [3:0] returned;
-        returned = owed[engine] + {3'd0, drop[engine]} + {3'd0, head_pop[engine]};
-        leaf_credit[engine] <= returned != 4'd0;
-        owed[engine]        <= (returned != 4'd0) ? (returned - 4'd1) : 4'd0;
+        leaf_credit[engine] <= (owed[engine] != 4'd0) || drop[engine] || head_pop[engine];
+        case ({drop[engine], head_pop[engine]})
+          2'b00:   owed[engine] <= (owed[engine] != 4'd0) ? (owed[engine] - 4'd1) : 4'd0;
+          2'b11:   owed[engine] <= owed[engine] + 4'd1;
+          default: owed[engine] <= owed[engine];
+        endcase
         if (write[engine]) begin
           store_wptr[engine] <= (store_wptr[engine] == 3'(STORE_DEPTH - 1)) ? 3'd0 : (store_wptr[engine] + 3'd1);
         end
         if (head_load[engine]) begin
           store_rptr[engine] <= (store_rptr[engine] == 3'(STORE_DEPTH - 1)) ? 3'd0 : (store_rptr[engine] + 3'd1);
         end
-        store_count[engine] <= store_count[engine] + {2'd0, write[engine]} - {2'd0, head_load[engine]};
+        case ({write[engine], head_load[engine]})
+          2'b10:   store_count[engine] <= store_count[engine] + 3'd1;
+          2'b01:   store_count[engine] <= store_count[engine] - 3'd1;
+          default: store_count[engine] <= store_count[engine];
+        endcase
         if (head_load[engine]) begin
           head_valid[engine] <= 1'b1;
         end else if (head_pop[engine]) begin
           head_valid[engine] <= 1'b0;
         end
-        markers[engine] <= markers[engine] + {3'd0, write[engine] && in_data[engine][0]} - {3'd0, frame_end_accept};
+        case ({write[engine] && in_data[engine][0], frame_end_accept})
+          2'b10:   markers[engine] <= markers[engine] + 4'd1;
+          2'b01:   markers[engine] <= markers[engine] - 4'd1;
+          default: markers[engine] <= markers[engine];
+        endcase
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < 4; engine++) begin
-      if (in_valid[engine]) begin
-        store[engine][store_wptr[engine]] <= in_data[engine];
+      for (int slot = 0; slot < STORE_DEPTH; slot++) begin
+        if (in_valid[engine] && (store_wptr[engine] == 3'(slot))) begin
+          store[engine][slot] <= in_data[engine];
+        end
       end
       if (head_load[engine]) begin
         head[engine] <= store_out[engine];
@@ -280,16 +319,32 @@ module fve_leaf_merge (
     pair_sum[1] <= {1'b0, head[2][47:16]} + {1'b0, head[3][47:16]};
   end
 
-  assign merge_idle = (leaf_valid == 4'd0) && (in_valid == 4'd0) && (head_valid == 4'd0) && queues_empty && !conflicts_add_valid
+  assign merge_idle = (leaf_valid == 4'd0) && (port_valid == 4'd0) && (in_valid == 4'd0) && (head_valid == 4'd0) && queues_empty && !conflicts_add_valid
                       && (store_count[0] == 3'd0) && (store_count[1] == 3'd0) && (store_count[2] == 3'd0) && (store_count[3] == 3'd0);
 
   // ASSERTIONS
+  // Checks start one cycle after the first reset has acted, since a random
+  // start state breaks them before it. Nothing else reads these two flags, so
+  // synthesis removes them.
+  logic reset_seen;
+  logic checking;
+
+  initial reset_seen = 1'b0;
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
   for (genvar engine = 0; engine < 4; engine++) begin : check_engine
-    a_store_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid[engine] |-> (store_count[engine] != 3'(STORE_DEPTH)) || head_load[engine]);
+    a_store_room : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) in_valid[engine] |-> (store_count[engine] != 3'(STORE_DEPTH)) || head_load[engine]);
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : check_bank
-    a_queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push[bank] |-> queue_count[bank] != 2'(QUEUE_DEPTH));
+    a_queue_room : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push[bank] |-> queue_count[bank] != 2'(QUEUE_DEPTH));
   end
 
 endmodule

@@ -32,11 +32,12 @@ module fve_pose_out (
   logic        staged_last;
   logic        move;
   logic        taken;
+  logic        offered;                    // copy of pose_valid for the logic here
 
   assign lane       = next_joint[1:0];
   assign stage_load = result_valid[lane] && !staged_valid;
-  assign move       = staged_valid && (!pose_valid || pose_ready);
-  assign taken      = pose_valid && pose_ready;
+  assign move       = staged_valid && (!offered || pose_ready);
+  assign taken      = offered && pose_ready;
 
   always_comb begin
     result_taken       = 4'd0;
@@ -65,9 +66,12 @@ module fve_pose_out (
   end
 
   // PIN REGISTERS
+  // pose_valid drives only its pin, and offered, which always holds the same
+  // value, drives the logic here, so that the port budget is met.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pose_valid      <= 1'b0;
+      offered         <= 1'b0;
       pose_data       <= 64'd0;
       pose_last       <= 1'b0;
       pose_sent_pulse <= 1'b0;
@@ -75,10 +79,12 @@ module fve_pose_out (
       pose_sent_pulse <= taken && pose_last;
       if (move) begin
         pose_valid <= 1'b1;
+        offered    <= 1'b1;
         pose_data  <= staged_data;
         pose_last  <= staged_last;
       end else if (taken) begin
         pose_valid <= 1'b0;
+        offered    <= 1'b0;
       end
     end
   end
@@ -89,12 +95,29 @@ module fve_pose_out (
       pose_pending  <= 1'b0;
       datapath_idle <= 1'b0;
     end else begin
-      pose_pending  <= (frame_end_valid && !frame_end_flush) || meanshift_busy || staged_valid || pose_valid;
-      datapath_idle <= ingest_idle && merge_idle && vote_idle && !meanshift_busy && !staged_valid && !pose_valid;
+      pose_pending  <= (frame_end_valid && !frame_end_flush) || meanshift_busy || staged_valid || offered;
+      datapath_idle <= ingest_idle && merge_idle && vote_idle && !meanshift_busy && !staged_valid && !offered;
     end
   end
 
   // ASSERTIONS
-  a_joint_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_load |-> result_data[64*lane +: 4] == next_joint);
+  // Checks start one cycle after the first reset has acted, since a random
+  // start state breaks them before it. Nothing else reads these two flags, so
+  // synthesis removes them.
+  logic reset_seen;
+  logic checking;
+
+  initial reset_seen = 1'b0;
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
+  a_joint_order : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) stage_load |-> result_data[64*lane +: 4] == next_joint);
+  a_offered_copy : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) offered == pose_valid);
 
 endmodule

@@ -321,7 +321,7 @@ module fve_top (
 
   // VOTE PATH
   logic [15:0]  joint_full;
-  logic [175:0] joint_weakest;
+  logic [943:0] joint_min_key;
   logic [3:0]   queue_valid;
   logic [243:0] queue_data;
   logic [3:0]   queue_ready;
@@ -348,7 +348,7 @@ module fve_top (
     .leaf_data           (leaf_data),
     .leaf_credit         (leaf_credit),
     .joint_full          (joint_full),
-    .joint_weakest       (joint_weakest),
+    .joint_min_key       (joint_min_key),
     .queue_valid         (queue_valid),
     .queue_data          (queue_data),
     .queue_ready         (queue_ready),
@@ -372,7 +372,7 @@ module fve_top (
     .frame_end_flush   (frame_end_flush),
     .frame_end_ready   (frame_end_ready),
     .joint_full        (joint_full),
-    .joint_weakest     (joint_weakest),
+    .joint_min_key     (joint_min_key),
     .replacement_pulse (replacement_pulse),
     .meanshift_busy    (meanshift_busy),
     .meanshift_start   (meanshift_start),

@@ -10,7 +10,7 @@ module fve_vote_agg (
   input  logic         frame_end_flush,
   output logic         frame_end_ready,
   output logic [15:0]  joint_full,
-  output logic [175:0] joint_weakest,
+  output logic [943:0] joint_min_key,
   output logic [3:0]   replacement_pulse,
   input  logic         meanshift_busy,
   output logic         meanshift_start,
@@ -43,7 +43,7 @@ module fve_vote_agg (
   logic [58:0] update_rdata [4];
   logic [27:0] fill_count [4];
   logic [3:0]  bank_full [4];
-  logic [43:0] bank_weakest [4];
+  logic [235:0] bank_min_key [4];
   logic [63:0] sram_rdata [8];
 
   for (genvar bank = 0; bank < 4; bank++) begin : update
@@ -63,7 +63,7 @@ module fve_vote_agg (
       .sram_rdata        (update_rdata[bank]),
       .fill_count        (fill_count[bank]),
       .joint_full        (bank_full[bank]),
-      .joint_weakest     (bank_weakest[bank]),
+      .joint_min_key     (bank_min_key[bank]),
       .replacement_pulse (replacement_pulse[bank]),
       .update_idle       (update_idle[bank])
     );
@@ -73,7 +73,7 @@ module fve_vote_agg (
   always_comb begin
     for (int joint = 0; joint < 16; joint++) begin
       joint_full[joint]             = bank_full[joint % 4][joint / 4];
-      joint_weakest[11*joint +: 11] = bank_weakest[joint % 4][11*(joint / 4) +: 11];
+      joint_min_key[59*joint +: 59] = bank_min_key[joint % 4][59*(joint / 4) +: 59];
     end
   end
 
@@ -194,6 +194,22 @@ module fve_vote_agg (
   assign vote_idle = all_idle;
 
   // ASSERTIONS
-  a_no_read_while_filling : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_enable != 4'd0) |-> !swap);
+  // Checks start one cycle after the first reset has acted, since a random
+  // start state breaks them before it. Nothing else reads these two flags, so
+  // synthesis removes them.
+  logic reset_seen;
+  logic checking;
+
+  initial reset_seen = 1'b0;
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
+  a_no_read_while_filling : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (read_enable != 4'd0) |-> !swap);
 
 endmodule
