@@ -1,0 +1,133 @@
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+SLVT_LIMIT_PERCENT         := 25
+HOLD_BUFFER_LIMIT_PERCENT  := 7
+ENGINE_UTILIZATION_PERCENT := 63
+
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+KIT_LEFS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ENGINE_LEFS := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+TESTS_DIR   := $(BUILD_DIR)/tests
+
+.PHONY: checks scan-engine scan-top xcheck-engine xcheck-top targets-engine targets-top checks-bad
+
+checks: scan-engine scan-top xcheck-engine xcheck-top targets-engine targets-top
+
+# The simulator's command for netlists stands in tools/ with the other tool commands.
+check_simulator = $(if $(value simulate_netlist),,$(error simulate_netlist is not defined in tools/tools.mk))
+
+# PLACED NETLISTS
+# The chains are stitched after global placement, so the shift simulation reads the netlist
+# of the placed database.
+$(BUILD_DIR)/%/place.v: $(BUILD_DIR)/%/place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)/logs
+	DATABASE=$< NETLIST_FILE=$@ $(PNR) scripts/write_netlist.tcl > $(@D)/logs/place_netlist.log 2>&1 \
+		|| { tail -n 20 $(@D)/logs/place_netlist.log; exit 1; }
+
+# SCAN SHIFT
+# $(call scan_shift,LEVEL,NETLIST,FOLDER,MODELS,CHAIN REPORT,OPTIONS) shifts a pseudo-random
+# sequence through every chain and compares each output with its input, chain length later.
+scan_shift = $(check_simulator)mkdir -p $(3) && \
+	python3 scripts/sim_netlist.py $(2) --out $(3) --cell-models $(CELL_MODELS) $(addprefix --model ,$(4)) \
+		--bench tb/scan/$(1)_scan_tb.sv && \
+	python3 scripts/scan_check.py --chains $(5) --plusargs $(3)/plusargs && \
+	{ $(call simulate_netlist,$(3)/files.f,$(1)_scan_tb,$$(cat $(3)/plusargs)) > $(3)/simulation.log 2>&1 \
+		|| { tail -n 20 $(3)/simulation.log; false; }; } && \
+	python3 scripts/scan_check.py --chains $(5) --log $(3)/simulation.log $(6)
+
+scan-engine: $(ENGINE_DIR)/place.v
+	$(call scan_shift,fve_engine,$<,$(ENGINE_DIR)/checks/scan,tb/models/fakeram_256x128.sv,\
+		$(ENGINE_DIR)/reports/scan_chains.txt,)
+
+# The engines are black boxes at the top, so a stand-in with one flop on each chain takes their place.
+scan-top: $(TOP_DIR)/place.v
+	$(call scan_shift,fve_top,$<,$(TOP_DIR)/checks/scan,tb/models/fakeram_256x64.sv tb/scan/fve_engine_stub.sv,\
+		$(TOP_DIR)/reports/scan_chains.txt,--through 16)
+
+# UNKNOWNS AFTER RESET
+# $(call reset_check,LEVEL,NETLISTS,FOLDER,MODELS) holds reset for its minimum length, runs with
+# idle inputs and fails if a control output is unknown in any cycle after the reset.
+reset_check = $(check_simulator)mkdir -p $(3) && \
+	python3 scripts/sim_netlist.py $(2) --out $(3) --cell-models $(CELL_MODELS) $(addprefix --model ,$(4)) \
+		--bench tb/scan/$(1)_reset_tb.sv && \
+	{ $(call simulate_netlist,$(3)/files.f,$(1)_reset_tb,) > $(3)/simulation.log 2>&1; status=$$?; \
+		grep -E '^(unknown|output|PASS|ERROR)' $(3)/simulation.log || tail -n 20 $(3)/simulation.log; \
+		test $$status -eq 0 && grep -q '^PASS' $(3)/simulation.log; }
+
+xcheck-engine: $(ENGINE_DIR)/synth.v
+	$(call reset_check,fve_engine,$<,$(ENGINE_DIR)/checks/reset,tb/models/fakeram_256x128.sv)
+
+# The top runs with the engine's synthesized netlist in each of its four places.
+xcheck-top: $(TOP_DIR)/synth.v $(ENGINE_DIR)/synth.v
+	$(call reset_check,fve_top,$^,$(TOP_DIR)/checks/reset,tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv)
+
+# TARGETS
+# Each level is held to the limits on its own. Shares that are each within a limit give a
+# whole within it too, so the flat design needs no check of its own.
+last_layout = $(firstword $(wildcard $(addprefix $(BUILD_DIR)/$(1)/,final.def cts.def place.def)) $(BUILD_DIR)/$(1)/final.def)
+repaired_layout = $(firstword $(wildcard $(addprefix $(BUILD_DIR)/$(1)/,final.def cts.def)) $(BUILD_DIR)/$(1)/cts.def)
+
+slvt_check = python3 scripts/check_slvt.py $(1) --max $(SLVT_LIMIT_PERCENT)
+hold_check = python3 scripts/check_hold_buffers.py $(1) $(addprefix --lef ,$(KIT_LEFS)) --max $(HOLD_BUFFER_LIMIT_PERCENT)
+utilization_check = python3 scripts/check_utilization.py $(1) $(addprefix --lef ,$(ENGINE_LEFS)) \
+	--max $(ENGINE_UTILIZATION_PERCENT)
+
+# Every figure is printed before the target fails.
+targets-engine:
+	@status=0; \
+	$(call slvt_check,$(call last_layout,fve_engine)) || status=1; \
+	$(call hold_check,$(call repaired_layout,fve_engine)) || status=1; \
+	$(call utilization_check,$(ENGINE_DIR)/floorplan.def) || status=1; \
+	exit $$status
+
+targets-top:
+	@status=0; \
+	$(call slvt_check,$(call last_layout,fve_top)) || status=1; \
+	$(call hold_check,$(call repaired_layout,fve_top)) || status=1; \
+	exit $$status
+
+# BAD CASES
+# Each check must fail on its bad case and print the lines listed beside it. The broken
+# netlists are written from the current build by the generator in tests/cases/scan.
+BREAK := python3 tests/cases/scan/break_netlist.py
+
+define expect_failure
+@cat $(1)
+@grep -v '^#' $(2) | while read -r line; do \
+	grep -qF -- "$$line" $(1) || { echo "missing failure: $$line"; exit 1; }; \
+done
+@echo "$(notdir $(basename $(2))) failed as expected"
+endef
+
+checks-bad: $(ENGINE_DIR)/place.v $(TOP_DIR)/place.v $(ENGINE_DIR)/synth.v
+	@rm -rf $(TESTS_DIR)/checks
+	@mkdir -p $(TESTS_DIR)/checks
+	$(BREAK) $(ENGINE_DIR)/place.v $(TESTS_DIR)/checks/engine_chain.v swap-chain \
+		--chains $(ENGINE_DIR)/reports/scan_chains.txt --chain 1 --positions 100 2000
+	! { $(call scan_shift,fve_engine,$(TESTS_DIR)/checks/engine_chain.v,$(TESTS_DIR)/checks/engine_chain,\
+		tb/models/fakeram_256x128.sv,$(ENGINE_DIR)/reports/scan_chains.txt,); } > $(TESTS_DIR)/checks/engine_chain.log 2>&1
+	$(call expect_failure,$(TESTS_DIR)/checks/engine_chain.log,tests/cases/scan/engine_chain.expected)
+
+	$(BREAK) $(TOP_DIR)/place.v $(TESTS_DIR)/checks/top_engine_chains.v swap-bits \
+		--instance u_engine1 --port scan_in --bits 0 1
+	! { $(call scan_shift,fve_top,$(TESTS_DIR)/checks/top_engine_chains.v,$(TESTS_DIR)/checks/top_engine_chains,\
+		tb/models/fakeram_256x64.sv tb/scan/fve_engine_stub.sv,$(TOP_DIR)/reports/scan_chains.txt,--through 16); } \
+		> $(TESTS_DIR)/checks/top_engine_chains.log 2>&1
+	$(call expect_failure,$(TESTS_DIR)/checks/top_engine_chains.log,tests/cases/scan/top_engine_chains.expected)
+
+	$(BREAK) $(ENGINE_DIR)/synth.v $(TESTS_DIR)/checks/engine_reset.v cut-reset \
+		--output status_error --reset 'reset_n$$_DFF_P_'
+	! { $(call reset_check,fve_engine,$(TESTS_DIR)/checks/engine_reset.v,$(TESTS_DIR)/checks/engine_reset,\
+		tb/models/fakeram_256x128.sv); } > $(TESTS_DIR)/checks/engine_reset.log 2>&1
+	$(call expect_failure,$(TESTS_DIR)/checks/engine_reset.log,tests/cases/scan/engine_reset.expected)
+
+	! $(call slvt_check,tests/cases/targets/slvt_over.def) > $(TESTS_DIR)/checks/slvt_over.log 2>&1
+	$(call expect_failure,$(TESTS_DIR)/checks/slvt_over.log,tests/cases/targets/slvt_over.expected)
+
+	! $(call hold_check,tests/cases/targets/hold_over.def) > $(TESTS_DIR)/checks/hold_over.log 2>&1
+	$(call expect_failure,$(TESTS_DIR)/checks/hold_over.log,tests/cases/targets/hold_over.expected)
+
+	! $(call hold_check,$(TESTS_DIR)/checks/unrouted/cts.def) > $(TESTS_DIR)/checks/no_hold_repair.log 2>&1
+	$(call expect_failure,$(TESTS_DIR)/checks/no_hold_repair.log,tests/cases/targets/no_hold_repair.expected)
+
+	! $(call utilization_check,tests/cases/targets/utilization_over.def) > $(TESTS_DIR)/checks/utilization_over.log 2>&1
+	$(call expect_failure,$(TESTS_DIR)/checks/utilization_over.log,tests/cases/targets/utilization_over.expected)
