@@ -102,22 +102,24 @@ Dispatch and lanes
 
 The dispatcher reads each centre word once and queues its valid pixels with their reciprocal, 3D point and bounds. Each lane takes the pixels in order at its own pace, so the lanes stay within about two lines of each other.
 
-Node-test loop of one lane slot, without contention:
+Node-test loop of one lane slot, without contention (10 cycles from a node read to the next node address):
 
-=====  ==================================================
+=====  ==================================================================
 Cycle  Work
-=====  ==================================================
-0      node SRAM read of the pair holding this node
-1      SRAM data registered, the parent's result picks the node
-2      offsets times the reciprocal
-3      probe coordinates, bounds, bank and address
-4      request to the crossbar, arbitration at the bank
-5      window bank read
-6      bank data registered beside the bank
-7      16-bit depths returned to the lane
-8      difference and threshold compare
-9      result and child pair registered
-=====  ==================================================
+=====  ==================================================================
+9      next node, leaf or new pixel; node SRAM address
+0      node from the SRAM (or the root register), Booth rows, first carry-save level
+1      offsets times the reciprocal
+2      clamp, probe column and line, frame bounds
+3      bank (one-hot) and address
+4      request carried to the crossbar slice
+5      arbitration, bank address pins
+6      window bank read, data registered beside the bank
+7      depths gathered and registered in the slice
+8      depths carried back to the lane, background, difference and threshold test
+=====  ==================================================================
+
+A continuing walk reads its child pair before the test result is known, and the result then picks the node in cycle 0. The root node, the left node of pair 0, is also held in a register, written with pair 0 and kept over reset like the SRAM. The crossbar is cut into four slices by the channel that their banks' pins face (banks 0 and 6; 1, 2, 7 and 8; 3, 4, 9 and 10; 5 and 11), each with its own copy of the request registers.
 
 A lane holds ten pixel slots in a barrel and starts one test a cycle. A probe that loses arbitration is re-issued on its slot's next turn, ten cycles later, with priority; the slot keeps the depth of a probe already served, and the other slots go on, so the barrel never stalls. A finished pixel's leaf is read on its slot's next turn, while a new pixel reads its root node in the same turn. One pixel therefore takes 12 cycles a lane with a depth-12 tree and no conflict.
 

@@ -30,7 +30,6 @@ module fve_bcast_rx
   output logic         end_push,
   output frame_end_t   end_info,
   input  logic         end_room,
-  output logic [5:0]   write_line,     // every line before it is written
 
   output logic         busy
 );
@@ -118,6 +117,9 @@ module fve_bcast_rx
   } written_t;
 
   logic        outstanding;
+  logic [5:0]  write_line;     // every line before it is written
+  logic [1:0]  write_block;    // write line div 12
+  logic [3:0]  write_low;      // write line mod 12
   written_t    written;
   logic        partial;
   logic        head_ready;
@@ -140,8 +142,8 @@ module fve_bcast_rx
     end
   end
 
-  assign write_bank    = window_bank(write_line, head.word);
-  assign write_address = window_address(write_line, head.word);
+  assign write_bank    = 4'((int'(write_low) + int'(word_step(head.word))) % 12);
+  assign write_address = {write_block, head.word};
   assign write_data    = head.depth;
 
   always_ff @(posedge clk) begin
@@ -154,22 +156,29 @@ module fve_bcast_rx
     end
   end
 
-  logic       flush_taken;
-  logic       line_written;
-  logic [5:0] write_line_next;
+  logic flush_taken;
+  logic line_written;
+  logic line_advance;
 
-  assign flush_taken     = fifo_pop && head.flush;
-  assign line_written    = write_done && written.line_end;
-  assign write_line_next = (line_written || (flush_taken && partial)) ? line_next(write_line) : write_line;
+  assign flush_taken  = fifo_pop && head.flush;
+  assign line_written = write_done && written.line_end;
+  assign line_advance = line_written || (flush_taken && partial);
 
   // Write rule, registered. It is taken from the next write line, and the
   // retire line only moves forward, so a permission is never a cycle late
-  // in the unsafe direction.
+  // in the unsafe direction. Both outcomes are ready before the late advance
+  // picks one.
+  logic allowed_here;
+  logic allowed_next;
+
+  assign allowed_here = line_distance(write_line, retire_line) <= 6'd24;
+  assign allowed_next = line_distance(line_next(write_line), retire_line) <= 6'd24;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_allowed <= 1'b0;
     end else begin
-      write_allowed <= line_distance(write_line_next, retire_line) <= 6'd24;
+      write_allowed <= line_advance ? allowed_next : allowed_here;
     end
   end
 
@@ -178,6 +187,8 @@ module fve_bcast_rx
       outstanding <= 1'b0;
       partial     <= 1'b0;
       write_line  <= '0;
+      write_block <= '0;
+      write_low   <= '0;
       line_push   <= 1'b0;
       end_push    <= 1'b0;
     end else begin
@@ -188,7 +199,11 @@ module fve_bcast_rx
       if (line_written || flush_taken) begin
         partial <= 1'b0;
       end
-      write_line  <= write_line_next;
+      if (line_advance) begin
+        write_line  <= line_next(write_line);
+        write_low   <= (write_low == 4'd11) ? 4'd0 : write_low + 4'd1;
+        write_block <= (write_low == 4'd11) ? write_block + 2'd1 : write_block;
+      end
       line_push   <= line_written || flush_taken;
       end_push    <= (write_done && written.frame_end) || flush_taken;
     end
@@ -215,7 +230,8 @@ module fve_bcast_rx
     end
   end
 
-  assign busy = incoming_valid || (fifo_count != 4'd0) || outstanding || partial;
+  // A written line counts as busy until the dispatcher's queues hold it.
+  assign busy = incoming_valid || (fifo_count != 4'd0) || outstanding || partial || line_push || end_push;
 
   // CHECKS
   // A word beyond the credits would overwrite the oldest FIFO entry.

@@ -22,7 +22,6 @@ module fve_dispatch
   input  logic                  end_push,
   input  frame_end_t            end_info,
   output logic                  end_room,
-  input  logic [5:0]            write_line,
   output logic [5:0]            retire_line,
 
   // centre word reads
@@ -79,8 +78,34 @@ module fve_dispatch
   end
 
   // The receiver's push lags its room check by a cycle, so one entry is kept spare.
-  assign line_head = line_queue[line_read];
   assign line_room = line_count < 6'(LINE_QUEUE_DEPTH - 1);
+
+  // The head is registered. It is not read in the cycle after a pop or after
+  // a push into an empty queue, when the register still holds the old entry.
+  logic line_waiting;
+
+  always_ff @(posedge clk) begin
+    line_head <= line_queue[line_read];
+    if (!rst_n) begin
+      line_waiting <= 1'b0;
+    end else begin
+      line_waiting <= (line_count != 6'd0) && !line_pop;
+    end
+  end
+
+  // RELEASE LINE
+  // Lines written in full, counted as the line queue takes them. A line cut by
+  // a flush is counted on the same edge that its flush reaches the end queue,
+  // so it can never release a pixel of the flushed frame.
+  logic [5:0] release_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_line <= '0;
+    end else if (line_push && !line_info.no_line) begin
+      release_line <= line_next(release_line);
+    end
+  end
 
   // FRAME END QUEUE
   frame_end_t end_queue [END_QUEUE_DEPTH];
@@ -120,28 +145,80 @@ module fve_dispatch
   assign end_flushed = end_known && end_head.flush;
 
   // MULTIPLIER
-  // k x d with k of 27 bits, in two stages: four products by a nibble of d,
-  // then their sum.
+  // k x d with k of 27 bits, in three stages: nine radix-4 rows of d times
+  // k, four carry-save levels down to two rows, then their sum. The +1 of a
+  // negative row rides in the next row's empty low bits; the top digit of
+  // the unsigned d is never negative.
+  localparam int DIGITS = 9;
+
+  typedef logic [42:0] term_t;
+
+  typedef struct packed {
+    term_t sum;
+    term_t carry;
+  } saved_t;
+
+  function automatic saved_t carry_save(input term_t first, input term_t second, input term_t third);
+    saved_t saved;
+    saved.sum   = first ^ second ^ third;
+    saved.carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return saved;
+  endfunction
+
+  function automatic term_t [DIGITS-1:0] product_rows(input logic signed [26:0] k, input logic [15:0] d);
+    logic [18:0]        bits;
+    logic [2:0]         group;
+    logic [28:0]        multiple;
+    logic [DIGITS-1:0]  negative;
+    term_t [DIGITS-1:0] rows;
+    bits = {2'b00, d, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      group = bits[2 * digit +: 3];
+      case (group)
+        3'b001, 3'b010, 3'b101, 3'b110: multiple = {{2{k[26]}}, k};
+        3'b011, 3'b100:                 multiple = {k[26], k, 1'b0};
+        default:                        multiple = '0;
+      endcase
+      negative[digit] = group[2] && (group != 3'b111);
+      if (negative[digit]) begin
+        multiple = ~multiple;
+      end
+      rows[digit] = term_t'({{14{multiple[28]}}, multiple}) << (2 * digit);
+      if (digit > 0) begin
+        rows[digit][2 * digit - 2] = negative[digit - 1];
+      end
+    end
+    return rows;
+  endfunction
+
   logic signed [26:0]      multiply_a;
   logic [15:0]             multiply_b;
-  logic signed [30:0]      partial [4];
+  term_t [DIGITS-1:0]      product_row;
+  saved_t                  product_saved;
   logic signed [42:0]      product;
   logic                    multiply_issue;
   logic signed [26:0]      issue_a;
   logic [15:0]             issue_b;
 
   always_ff @(posedge clk) begin
+    saved_t level_one [3];
+    saved_t level_two [2];
+    saved_t level_three;
     if (multiply_issue) begin
       multiply_a <= issue_a;
       multiply_b <= issue_b;
     end
-    for (int nibble = 0; nibble < 4; nibble++) begin
-      partial[nibble] <= multiply_a * $signed({1'b0, multiply_b[4 * nibble +: 4]});
+    product_row <= product_rows(multiply_a, multiply_b);
+
+    for (int group = 0; group < 3; group++) begin
+      level_one[group] = carry_save(product_row[3 * group], product_row[3 * group + 1], product_row[3 * group + 2]);
     end
-    product <= 43'(partial[0])
-             + (43'(partial[1]) <<< 4)
-             + (43'(partial[2]) <<< 8)
-             + (43'(partial[3]) <<< 12);
+    level_two[0]  = carry_save(level_one[0].sum, level_one[0].carry, level_one[1].sum);
+    level_two[1]  = carry_save(level_one[1].carry, level_one[2].sum, level_one[2].carry);
+    level_three   = carry_save(level_two[0].sum, level_two[0].carry, level_two[1].sum);
+    product_saved <= carry_save(level_three.sum, level_three.carry, level_two[1].carry);
+
+    product <= product_saved.sum + product_saved.carry;
   end
 
   function automatic logic signed [15:0] saturate_point(input logic signed [42:0] value);
@@ -160,19 +237,23 @@ module fve_dispatch
 
   assign product_point = saturate_point(product);
 
-  // DIVIDERS
-  // floor(2^24 / d) by restoring division, one quotient bit a cycle for all eight pixels.
+  // CENTRE WORD
+  // The word shifts down by a pixel as each pixel is done, so the current
+  // pixel's depth is always its low 16 bits.
   logic [127:0]      word_depth;
+  logic              pixel_advance;
+  logic [7:0]        pixel_valid;
   logic [7:0][15:0]  quotient;
   logic [7:0][16:0]  remainder;
+  logic [7:0][9:0]   low_difference;   // bit 9 is the borrow
 
   fve_gated_register #(
     .WIDTH (128)
   ) u_word (
     .clk         (clk),
-    .enable      (centre_served),
+    .enable      (centre_served || pixel_advance),
     .test_enable (scan_en),
-    .d           (centre_word),
+    .d           (centre_served ? centre_word : {16'd0, word_depth[127:16]}),
     .q           (word_depth)
   );
 
@@ -186,6 +267,7 @@ module fve_dispatch
     PIXEL,
     PIXEL_Y,
     PIXEL_WAIT,
+    PIXEL_WAIT_MORE,
     PIXEL_X,
     PIXEL_OUT,
     WORD_DONE,
@@ -194,12 +276,14 @@ module fve_dispatch
   } state_t;
 
   state_t             state;
-  logic [1:0]         step;
-  logic [3:0]         divide_step;
+  logic [2:0]         step;
+  logic [4:0]         divide_step;
   logic [5:0]         dispatch_line;
+  logic [1:0]         dispatch_block;   // dispatch line div 12
+  logic [3:0]         dispatch_low;     // dispatch line mod 12
   logic [5:0]         word;
   logic [2:0]         pixel;
-  logic [1:0]         read_delay;
+  logic [2:0]         read_delay;
   logic               lanes_busy;
 
   // line constants
@@ -219,10 +303,10 @@ module fve_dispatch
   logic               releasable;
   logic               all_room;
 
-  assign depth      = word_depth[16 * pixel +: 16];
+  assign depth      = word_depth[15:0];
   assign inverse_x  = inv_fx[line_sensor];
   assign inverse_y  = inv_fy[line_sensor];
-  assign releasable = end_known || (line_distance(write_line, dispatch_line) >= 6'd24);
+  assign releasable = end_known || (line_distance(release_line, dispatch_line) >= 6'd24);
   assign all_room   = &pixel_room;
 
   function automatic logic [4:0] lines_to_edge(input logic signed [9:0] lines);
@@ -259,12 +343,12 @@ module fve_dispatch
         issue_b        = inv_fx[line_head.sensor];
       end
       SETUP: begin
-        multiply_issue = (step == 2'd0);
+        multiply_issue = (step == 3'd0);
         issue_a        = 27'($signed({1'b0, line_y}) - $signed({1'b0, cy[line_sensor]}));
         issue_b        = inverse_y;
       end
       PIXEL: begin
-        multiply_issue = (depth != 16'd0);
+        multiply_issue = pixel_valid[0];
         issue_a        = k_x;
         issue_b        = depth;
       end
@@ -284,6 +368,8 @@ module fve_dispatch
       step           <= '0;
       divide_step    <= '0;
       dispatch_line  <= '0;
+      dispatch_block <= '0;
+      dispatch_low   <= '0;
       word           <= '0;
       pixel          <= '0;
       centre_valid   <= 1'b0;
@@ -294,17 +380,19 @@ module fve_dispatch
     end else begin
       centre_valid <= 1'b0;
       pixel_push   <= 1'b0;
-      read_delay   <= {read_delay[0], centre_valid};
-      step         <= step + 2'd1;
+      read_delay   <= {read_delay[1:0], centre_valid};
+      step         <= step + 3'd1;
 
       case (state)
         IDLE: begin
-          if (line_count != 6'd0) begin
+          if (line_waiting) begin
             if (line_head.no_line) begin
               state <= DRAIN;
               step  <= '0;
             end else if (end_flushed) begin
-              dispatch_line <= line_next(dispatch_line);
+              dispatch_line  <= line_next(dispatch_line);
+              dispatch_low   <= (dispatch_low == 4'd11) ? 4'd0 : dispatch_low + 4'd1;
+              dispatch_block <= (dispatch_low == 4'd11) ? dispatch_block + 2'd1 : dispatch_block;
               if (line_head.frame_end) begin
                 state <= DRAIN;
                 step  <= '0;
@@ -318,7 +406,7 @@ module fve_dispatch
         end
 
         SETUP: begin
-          if (step == 2'd3) begin
+          if (step == 3'd4) begin
             state <= READ;
           end
         end
@@ -329,7 +417,7 @@ module fve_dispatch
         end
 
         READ_WAIT: begin
-          if (read_delay[1]) begin
+          if (read_delay[2]) begin
             if (centre_served) begin
               state       <= DIVIDE;
               divide_step <= '0;
@@ -340,15 +428,15 @@ module fve_dispatch
         end
 
         DIVIDE: begin
-          divide_step <= divide_step + 4'd1;
-          if (divide_step == 4'd15) begin
+          divide_step <= divide_step + 5'd1;
+          if (divide_step == 5'd31) begin
             state <= PIXEL;
             pixel <= '0;
           end
         end
 
         PIXEL: begin
-          if (depth != 16'd0) begin
+          if (pixel_valid[0]) begin
             state <= PIXEL_Y;
           end else begin
             pixel <= pixel + 3'd1;
@@ -363,6 +451,10 @@ module fve_dispatch
         end
 
         PIXEL_WAIT: begin
+          state <= PIXEL_WAIT_MORE;
+        end
+
+        PIXEL_WAIT_MORE: begin
           state <= PIXEL_X;
         end
 
@@ -378,9 +470,12 @@ module fve_dispatch
           end
         end
 
+        // A released line is dispatched in full, even once its frame is flushed.
         WORD_DONE: begin
-          if (word == line_last_word || end_flushed) begin
-            dispatch_line <= line_next(dispatch_line);
+          if (word == line_last_word) begin
+            dispatch_line  <= line_next(dispatch_line);
+            dispatch_low   <= (dispatch_low == 4'd11) ? 4'd0 : dispatch_low + 4'd1;
+            dispatch_block <= (dispatch_low == 4'd11) ? dispatch_block + 2'd1 : dispatch_block;
             if (line_frame_end) begin
               state <= DRAIN;
               step  <= '0;
@@ -395,7 +490,7 @@ module fve_dispatch
 
         // Every lane must finish the frame before its marker is queued.
         DRAIN: begin
-          if (step == 2'd3) begin
+          if (step == 3'd3) begin
             step <= step;
             if (!lanes_busy) begin
               state          <= MARKER;
@@ -419,9 +514,9 @@ module fve_dispatch
     end
   end
 
-  assign line_pop = (state == IDLE && line_count != 6'd0
+  assign line_pop = (state == IDLE && line_waiting
                      && (line_head.no_line || end_flushed))
-                 || (state == WORD_DONE && (word == line_last_word || end_flushed));
+                 || (state == WORD_DONE && word == line_last_word);
   assign end_pop  = (state == MARKER && marker_queued);
 
   // line constants, latched when the line starts and completed in SETUP
@@ -429,7 +524,7 @@ module fve_dispatch
   logic [8:0] line_last_line;
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && line_count != 6'd0) begin
+    if (state == IDLE && line_waiting) begin
       line_sensor    <= line_head.sensor;
       line_y         <= line_head.line;
       line_last_word <= line_head.last_word;
@@ -437,7 +532,7 @@ module fve_dispatch
       line_end_known <= end_known;
       line_last_line <= end_head.last_line;
     end
-    if (state == SETUP && step == 2'd0) begin
+    if (state == SETUP && step == 3'd0) begin
       line_up <= lines_to_edge($signed({1'b0, line_y}));
       if (line_end_known) begin
         line_down <= lines_to_edge($signed({1'b0, line_last_line}) - $signed({1'b0, line_y}));
@@ -445,13 +540,13 @@ module fve_dispatch
         line_down <= 5'd23;
       end
     end
-    if (state == SETUP && step == 2'd2) begin
+    if (state == SETUP && step == 3'd3) begin
       k_x <= product[26:0];
     end
-    if (state == SETUP && step == 2'd3) begin
+    if (state == SETUP && step == 3'd4) begin
       k_y <= product[26:0];
     end
-    if ((state == PIXEL && depth == 16'd0) || (state == PIXEL_OUT && all_room)) begin
+    if (pixel_advance) begin
       k_x <= k_x + 27'(inverse_x);
     end
     if (state == PIXEL_X) begin
@@ -459,24 +554,47 @@ module fve_dispatch
     end
   end
 
-  // dividers
+  assign pixel_advance = (state == PIXEL && !pixel_valid[0]) || (state == PIXEL_OUT && all_room);
+
+  // Valid flags of the word's pixels, taken at the start of the division and
+  // shifted with the word.
+  always_ff @(posedge clk) begin
+    for (int lane_pixel = 0; lane_pixel < 8; lane_pixel++) begin
+      if (state == DIVIDE && divide_step == 5'd0) begin
+        pixel_valid[lane_pixel] <= (word_depth[16 * lane_pixel +: 16] != 16'd0);
+      end else if (pixel_advance) begin
+        pixel_valid[lane_pixel] <= (lane_pixel == 7) ? 1'b0 : pixel_valid[lane_pixel + 1];
+      end
+    end
+  end
+
+  // DIVIDERS
+  // floor(2^24 / d) by restoring division for all eight pixels, a quotient
+  // bit every two cycles: the low nine bits of the trial difference first,
+  // then the high bits with their borrow and the choice.
   always_ff @(posedge clk) begin
     for (int lane_pixel = 0; lane_pixel < 8; lane_pixel++) begin
       logic [16:0] shifted;
       logic [16:0] divisor;
+      logic [8:0]  high_difference;
       shifted = {remainder[lane_pixel][15:0], 1'b0};
       divisor = {1'b0, word_depth[16 * lane_pixel +: 16]};
+      high_difference = {1'b0, shifted[16:9]} - {1'b0, divisor[16:9]} - 9'(low_difference[lane_pixel][9]);
       if (state == READ_WAIT) begin
         remainder[lane_pixel] <= 17'd256;
         quotient[lane_pixel]  <= '0;
+      end else if (state == DIVIDE && !divide_step[0]) begin
+        low_difference[lane_pixel] <= {1'b0, shifted[8:0]} - {1'b0, divisor[8:0]};
       end else if (state == DIVIDE) begin
-        if (shifted >= divisor) begin
-          remainder[lane_pixel] <= shifted - divisor;
+        if (!high_difference[8]) begin
+          remainder[lane_pixel] <= {high_difference[7:0], low_difference[lane_pixel][8:0]};
           quotient[lane_pixel]  <= {quotient[lane_pixel][14:0], 1'b1};
         end else begin
           remainder[lane_pixel] <= shifted;
           quotient[lane_pixel]  <= {quotient[lane_pixel][14:0], 1'b0};
         end
+      end else if (pixel_advance) begin
+        quotient[lane_pixel] <= (lane_pixel == 7) ? 16'd0 : quotient[lane_pixel + 1];
       end
     end
   end
@@ -484,12 +602,14 @@ module fve_dispatch
   // pixel record
   always_ff @(posedge clk) begin
     if (state == PIXEL_OUT && all_room) begin
-      pixel_out.recip   <= (depth <= 16'd256) ? 16'hffff : quotient[pixel];
+      pixel_out.recip   <= (depth <= 16'd256) ? 16'hffff : quotient[0];
       pixel_out.x       <= {word, pixel};
       pixel_out.up      <= line_up;
       pixel_out.down    <= line_down;
       pixel_out.right   <= columns_to_edge(frame_width, {word, pixel});
       pixel_out.line    <= dispatch_line;
+      pixel_out.block   <= dispatch_block;
+      pixel_out.low     <= dispatch_low;
       pixel_out.point.x <= point_x;
       pixel_out.point.y <= product_point;
       pixel_out.point.z <= depth;
@@ -498,14 +618,17 @@ module fve_dispatch
 
   // CENTRE READ ADDRESS
   always_ff @(posedge clk) begin
-    centre_bank    <= window_bank(dispatch_line, word);
-    centre_address <= window_address(dispatch_line, word);
+    centre_bank    <= 4'((int'(dispatch_low) + int'(word_step(word))) % 12);
+    centre_address <= {dispatch_block, word};
   end
 
   // RETIRE LINE
-  // Every fourth cycle the lanes' oldest lines, taken relative to a steady
-  // retire line, move it forward. The dispatch line is sampled in the same
-  // cycle as the lanes' rings, since pixels move from one to the other.
+  // Every eighth cycle the lanes' oldest lines, taken relative to a steady
+  // retire line, move it forward. Each lane's tree takes three registered
+  // steps from the ring it saw in phase 0, and the dispatch line is sampled
+  // in that same cycle, since pixels move from one to the other. The lanes
+  // copy the retire line a cycle after it moves, so it is steady from phase 7
+  // through phase 5.
   function automatic logic [6:0] older(input logic [6:0] first, input logic [6:0] second);
     if (!first[6]) begin
       return second;
@@ -516,10 +639,9 @@ module fve_dispatch
     return (first[5:0] <= second[5:0]) ? first : second;
   endfunction
 
-  logic [1:0] phase;
+  logic [2:0] phase;
   logic [5:0] dispatch_snapshot;
   logic [6:0] lane_oldest [2];
-  logic [6:0] lanes_oldest;
 
   always_comb begin
     lane_oldest[0] = '0;
@@ -533,10 +655,6 @@ module fve_dispatch
   logic [5:0] dispatch_distance;
   logic [5:0] oldest;
 
-  // The dispatch line always counts, so the result is always valid.
-  assign lanes_oldest = older(lane_oldest_q[0], lane_oldest_q[1]);
-  assign oldest       = 6'(older({1'b1, dispatch_distance}, lanes_oldest));
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase             <= '0;
@@ -544,22 +662,27 @@ module fve_dispatch
       dispatch_distance <= '0;
       lane_oldest_q[0]  <= '0;
       lane_oldest_q[1]  <= '0;
+      oldest            <= '0;
       retire_line       <= '0;
       lanes_busy        <= 1'b0;
     end else begin
-      phase      <= phase + 2'd1;
+      phase      <= phase + 3'd1;
       lanes_busy <= |lane_busy;
-      if (phase == 2'd0) begin
+      if (phase == 3'd0) begin
         dispatch_snapshot <= dispatch_line;
       end
-      if (phase == 2'd1) begin
+      if (phase == 3'd1) begin
         dispatch_distance <= line_distance(dispatch_snapshot, retire_line);
       end
-      if (phase == 2'd2) begin
+      if (phase == 3'd3) begin
         lane_oldest_q[0] <= lane_oldest[0];
         lane_oldest_q[1] <= lane_oldest[1];
       end
-      if (phase == 2'd3) begin
+      // The dispatch line always counts, so the result is always valid.
+      if (phase == 3'd4) begin
+        oldest <= 6'(older({1'b1, dispatch_distance}, older(lane_oldest_q[0], lane_oldest_q[1])));
+      end
+      if (phase == 3'd5) begin
         retire_line <= line_add(retire_line, oldest);
       end
     end
@@ -576,5 +699,9 @@ module fve_dispatch
     end_push |-> end_count != 3'(END_QUEUE_DEPTH));
   a_push_apart : assert property (@(posedge clk) disable iff (!rst_n)
     pixel_push |=> !pixel_push);
+  // The lanes sample their rings in phase 0 against their copy of the retire
+  // line, which is a cycle late, so it may move only at the end of phase 5.
+  a_retire     : assert property (@(posedge clk) disable iff (!rst_n)
+    retire_line != $past(retire_line) |-> $past(phase) == 3'd5);
 
 endmodule

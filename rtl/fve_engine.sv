@@ -75,7 +75,6 @@ module fve_engine
   logic                   end_push;
   frame_end_t             end_info;
   logic                   end_room;
-  logic [5:0]             write_line;
   logic [5:0]             retire_line;
 
   logic                   centre_valid;
@@ -105,10 +104,12 @@ module fve_engine
   logic                   marker_flush;
   logic                   marker_queued;
 
+  logic                   sram_valid;
+  logic [1:0]             sram_quarter;
+  logic [31:0]            sram_data;
   logic [LANES-1:0]       node_write;
   logic [LANES-1:0]       leaf_write;
   logic [7:0]             load_address;
-  logic [127:0]           load_word;
 
   logic                   receiver_busy;
   logic                   dispatcher_busy;
@@ -137,7 +138,6 @@ module fve_engine
     .end_push      (end_push),
     .end_info      (end_info),
     .end_room      (end_room),
-    .write_line    (write_line),
     .busy          (receiver_busy)
   );
 
@@ -165,6 +165,7 @@ module fve_engine
   ) u_xbar (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .probe          (probe),
     .probe_served   (probe_served),
     .probe_depth    (probe_depth),
@@ -201,7 +202,6 @@ module fve_engine
     .end_push       (end_push),
     .end_info       (end_info),
     .end_room       (end_room),
-    .write_line     (write_line),
     .retire_line    (retire_line),
     .centre_valid   (centre_valid),
     .centre_bank    (centre_bank),
@@ -236,10 +236,12 @@ module fve_engine
       .vote_leaf        (vote_leaf[index]),
       .vote_point       (vote_point[index]),
       .vote_release     (vote_release[index]),
+      .load_valid       (sram_valid),
+      .load_quarter     (sram_quarter),
+      .load_data        (sram_data),
       .node_write       (node_write[index]),
       .leaf_write       (leaf_write[index]),
       .load_address     (load_address),
-      .load_word        (load_word),
       .retire_line      (retire_line),
       .pending          (lane_pending[index]),
       .pending_distance (lane_distance[index]),
@@ -279,10 +281,12 @@ module fve_engine
     .load_valid     (load_valid),
     .load_data      (load_data),
     .engine_idle    (engine_idle),
+    .sram_valid     (sram_valid),
+    .sram_quarter   (sram_quarter),
+    .sram_data      (sram_data),
     .node_write     (node_write),
     .leaf_write     (leaf_write),
     .load_address   (load_address),
-    .load_word      (load_word),
     .frame_width    (frame_width),
     .background     (background),
     .vote_threshold (vote_threshold),

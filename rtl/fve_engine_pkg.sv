@@ -11,6 +11,7 @@ package fve_engine_pkg;
   localparam int LEAF_CREDITS      = 8;   // top leaf FIFO for this engine
   localparam int LINE_QUEUE_DEPTH  = 32;  // written lines not yet dispatched
   localparam int END_QUEUE_DEPTH   = 4;   // frame ends not yet dispatched
+  localparam int SLICES            = 4;   // crossbar slices, one per channel of bank pins
 
   // BROADCAST WORD FIELDS KEPT BY THE ENGINE
   typedef struct packed {
@@ -72,6 +73,8 @@ package fve_engine_pkg;
     logic [4:0]        down;    // min(last line - y, 23)
     logic signed [6:0] right;   // frame width - 1 - x, clamped to -64..63
     logic [5:0]        line;    // window line, n mod 48
+    logic [1:0]        block;   // line div 12
+    logic [3:0]        low;     // line mod 12
     point_t            point;
   } pixel_t;
 
@@ -84,21 +87,68 @@ package fve_engine_pkg;
     logic [2:0]  pixel;
   } probe_t;
 
+  // CROSSBAR SLICES
+  // Each row holds three back-to-back bank pairs (banks 6r to 6r+5), so the
+  // pins face four channels: banks 0 and 6, 1, 2, 7 and 8, 3, 4, 9 and 10,
+  // 5 and 11. Each channel has its own slice of the crossbar.
+  function automatic int bank_slice(input int bank);
+    return ((bank % 6) + 1) / 2;
+  endfunction
+
   // WINDOW MAPPING
-  function automatic logic [3:0] window_bank(input logic [5:0] line, input logic [5:0] word);
-    logic [8:0] sum;
-    sum = {3'b000, line} + ({3'b000, word} << 2) + {3'b000, word};
-    return 4'(sum % 9'd12);
+  // Word w of line n lives in bank (n + 5w) mod 12 at address
+  // 64 x ((n div 12) mod 4) + w. Every unit keeps its line as block
+  // (n div 12) and low part (n mod 12), so the bank is low + 5w, modulo 12.
+  // A probe line is 12 x block + low + shift; the shift moves it by whole
+  // blocks and a remainder. Each part is a small table, and the probe's bank
+  // comes out one-hot.
+  function automatic logic signed [2:0] shifted_blocks(input logic signed [6:0] low_shifted);
+    logic signed [2:0] blocks;
+    blocks = '0;
+    for (int value = -23; value <= 34; value++) begin
+      if (low_shifted == 7'(value)) begin
+        blocks = 3'((value + 24) / 12 - 2);
+      end
+    end
+    return blocks;
   endfunction
 
-  function automatic logic [11:0] window_bank_select(input logic [5:0] line, input logic [5:0] word);
-    return 12'd1 << window_bank(line, word);
+  function automatic logic [11:0] shifted_remainder(input logic signed [6:0] low_shifted);
+    logic [11:0] remainder;
+    remainder = '0;
+    for (int value = -23; value <= 34; value++) begin
+      if (low_shifted == 7'(value)) begin
+        remainder[(value + 24) % 12] = 1'b1;
+      end
+    end
+    return remainder;
   endfunction
 
-  function automatic logic [7:0] window_address(input logic [5:0] line, input logic [5:0] word);
-    logic [1:0] block;
-    block = 2'(line / 6'd12);
-    return {block, word};
+  function automatic logic [11:0] word_steps(input logic [5:0] word);
+    logic [11:0] step;
+    step = '0;
+    for (int value = 0; value < 64; value++) begin
+      if (word == 6'(value)) begin
+        step[(5 * value) % 12] = 1'b1;
+      end
+    end
+    return step;
+  endfunction
+
+  function automatic logic [3:0] word_step(input logic [5:0] word);
+    return 4'((int'(word) * 5) % 12);
+  endfunction
+
+  // One-hot of (first + second) mod 12, both one-hot
+  function automatic logic [11:0] bank_rotate(input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] select;
+    select = '0;
+    for (int bank = 0; bank < 12; bank++) begin
+      for (int part = 0; part < 12; part++) begin
+        select[bank] = select[bank] | (first[part] & second[(bank - part + 12) % 12]);
+      end
+    end
+    return select;
   endfunction
 
   function automatic logic [5:0] line_next(input logic [5:0] line);
@@ -121,18 +171,6 @@ package fve_engine_pkg;
     sum = {1'b0, line} + {1'b0, distance};
     if (sum >= 7'(WINDOW_LINES)) begin
       sum = sum - 7'(WINDOW_LINES);
-    end
-    return sum[5:0];
-  endfunction
-
-  // (line + offset) mod 48 for an offset of -23..23
-  function automatic logic [5:0] line_offset(input logic [5:0] line, input logic signed [5:0] offset);
-    logic signed [7:0] sum;
-    sum = $signed({2'b00, line}) + 8'(offset);
-    if (sum < 0) begin
-      sum = sum + 8'sd48;
-    end else if (sum >= 8'sd48) begin
-      sum = sum - 8'sd48;
     end
     return sum[5:0];
   endfunction

@@ -50,35 +50,52 @@ module fve_leaf_tx
     end
   end
 
+  // VOTE RECORDS
+  // Background leaves and weak votes are dropped, and the pixel's point is
+  // added, in a stage of their own after the input registers.
+  logic [LANES-1:0]        record_valid;
+  logic [LANES-1:0]        record_dropped;
+  logic [LANES-1:0][63:0]  record;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_record
+    leaf_t  leaf;
+    point_t point;
+
+    assign leaf  = input_leaf[lane];
+    assign point = input_point[lane];
+
+    always_ff @(posedge clk) begin
+      record_dropped[lane] <= leaf.background || (leaf.confidence < vote_threshold);
+      record[lane]         <= {saturate16(17'(point.z) + 17'(leaf.offset_z)),
+                               saturate16(17'(point.y) + 17'(leaf.offset_y)),
+                               saturate16(17'(point.x) + 17'(leaf.offset_x)),
+                               leaf.confidence,
+                               leaf.joint,
+                               1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+    end else begin
+      record_valid <= input_valid;
+    end
+  end
+
   // VOTE QUEUES
   logic [LANES-1:0]        queue_pop;
   logic [LANES-1:0]        queue_filled;
   logic [LANES-1:0][63:0]  queue_head;
-  logic [LANES-1:0]        input_dropped;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    leaf_t       leaf;
-    point_t      point;
-    logic [63:0] record;
     logic        push;
     logic [63:0] entry [VOTE_QUEUE_DEPTH];
     logic [1:0]  read_pointer;
     logic [1:0]  write_pointer;
     logic [2:0]  count;
 
-    assign leaf  = input_leaf[lane];
-    assign point = input_point[lane];
-
-    // Background leaves and weak votes are dropped here.
-    assign input_dropped[lane] = leaf.background || (leaf.confidence < vote_threshold);
-    assign push                = input_valid[lane] && !input_dropped[lane];
-
-    assign record = {saturate16(17'(point.z) + 17'(leaf.offset_z)),
-                     saturate16(17'(point.y) + 17'(leaf.offset_y)),
-                     saturate16(17'(point.x) + 17'(leaf.offset_x)),
-                     leaf.confidence,
-                     leaf.joint,
-                     1'b0};
+    assign push = record_valid[lane] && !record_dropped[lane];
 
     for (genvar slot = 0; slot < VOTE_QUEUE_DEPTH; slot++) begin : g_entry
       fve_gated_register #(
@@ -87,7 +104,7 @@ module fve_leaf_tx
         .clk         (clk),
         .enable      (push && write_pointer == 2'(slot)),
         .test_enable (scan_en),
-        .d           (record),
+        .d           (record[lane]),
         .q           (entry[slot])
       );
     end
@@ -109,7 +126,7 @@ module fve_leaf_tx
           read_pointer <= read_pointer + 2'd1;
         end
         count              <= count + 3'(push) - 3'(queue_pop[lane]);
-        vote_release[lane] <= {queue_pop[lane], input_valid[lane] && input_dropped[lane]};
+        vote_release[lane] <= {queue_pop[lane], record_valid[lane] && record_dropped[lane]};
       end
     end
 
@@ -154,7 +171,7 @@ module fve_leaf_tx
 
   assign conflict_sum = {1'b0, conflict_total} + 33'(conflicts);
   assign marker_take  = marker_request && !marker_accepted && !marker_pending
-                     && (input_valid == '0) && (queue_filled == '0);
+                     && (input_valid == '0) && (record_valid == '0) && (queue_filled == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,15 +237,18 @@ module fve_leaf_tx
     end
   end
 
+  logic        merged_valid;
+  logic [63:0] merged_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn       <= '0;
-      leaf_valid <= 1'b0;
-      leaf_data  <= '0;
+      turn         <= '0;
+      merged_valid <= 1'b0;
+      merged_data  <= '0;
     end else begin
-      leaf_valid <= send;
+      merged_valid <= send;
       if (send) begin
-        leaf_data <= marker_pending ? marker_record : chosen_record;
+        merged_data <= marker_pending ? marker_record : chosen_record;
       end
       if (send && !marker_pending) begin
         turn <= (int'(chosen) == LANES - 1) ? '0 : chosen + 1'b1;
@@ -236,7 +256,21 @@ module fve_leaf_tx
     end
   end
 
-  assign busy = (input_valid != '0) || (queue_filled != '0) || marker_pending || leaf_valid;
+  // PORT REGISTERS
+  // A second register with nothing but the pins behind it, so that it can be
+  // placed beside them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaf_valid <= 1'b0;
+      leaf_data  <= '0;
+    end else begin
+      leaf_valid <= merged_valid;
+      leaf_data  <= merged_data;
+    end
+  end
+
+  assign busy = (input_valid != '0) || (record_valid != '0) || (queue_filled != '0)
+             || marker_pending || merged_valid || leaf_valid;
 
   // CHECKS
   a_credits : assert property (@(posedge clk) disable iff (!rst_n)

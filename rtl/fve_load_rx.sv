@@ -15,11 +15,13 @@ module fve_load_rx
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 engine_idle,
 
-  // SRAM writes
+  // SRAM beats, staged in every lane
+  output logic                 sram_valid,
+  output logic [1:0]           sram_quarter,
+  output logic [31:0]          sram_data,
   output logic [LANES-1:0]     node_write,
   output logic [LANES-1:0]     leaf_write,
   output logic [7:0]           load_address,
-  output logic [127:0]         load_word,
 
   // configuration
   output logic [9:0]           frame_width,
@@ -76,20 +78,19 @@ module fve_load_rx
   assign accepted = beat_valid && engine_idle;
   assign to_sram  = accepted && (target == TARGET_NODE || target == TARGET_LEAF);
 
-  // STAGING WORD
-  // A quarter-3 beat lands in the staging word on the same edge that
-  // schedules the write, and the SRAM takes the whole word a cycle later.
-  for (genvar part = 0; part < 4; part++) begin : g_quarter
-    fve_gated_register #(
-      .WIDTH (32)
-    ) u_quarter (
-      .clk         (clk),
-      .enable      (to_sram && quarter == 2'(part)),
-      .test_enable (scan_en),
-      .d           (data),
-      .q           (load_word[32 * part +: 32])
-    );
-  end
+  // SRAM BEATS
+  // Each lane keeps its own copy of the staging word. A quarter-3 beat lands
+  // in it on the same edge that schedules the write, and the SRAM takes the
+  // whole word a cycle later.
+  fve_gated_register #(
+    .WIDTH (34)
+  ) u_sram_beat (
+    .clk         (clk),
+    .enable      (to_sram),
+    .test_enable (scan_en),
+    .d           ({quarter, data}),
+    .q           ({sram_quarter, sram_data})
+  );
 
   always_ff @(posedge clk) begin
     if (to_sram && quarter == 2'd3) begin
@@ -99,10 +100,12 @@ module fve_load_rx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sram_valid   <= 1'b0;
       node_write   <= '0;
       leaf_write   <= '0;
       status_error <= 1'b0;
     end else begin
+      sram_valid <= to_sram;
       for (int index = 0; index < LANES; index++) begin
         node_write[index] <= to_sram && quarter == 2'd3 && target == TARGET_NODE && lane == 2'(index);
         leaf_write[index] <= to_sram && quarter == 2'd3 && target == TARGET_LEAF && lane == 2'(index);

@@ -6,6 +6,7 @@ module fve_xbar
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // probes, registered in the lanes
   input  probe_t [PORTS-1:0]          probe,
@@ -35,6 +36,25 @@ module fve_xbar
 );
 
   localparam int POINTER_BITS = $clog2(PORTS);
+  localparam int SOURCES      = BANKS * 8;          // one per bank and pixel of the word
+  localparam int QUARTERS     = 4;                  // copies of the centre select, one per 32 bits
+
+  // REQUEST TRANSIT
+  // The lanes' requests are registered again in every slice, beside its
+  // banks, so the wire from a lane gets a cycle of its own and each slice
+  // arbitrates from its own copy.
+  probe_t [PORTS-1:0] request_in [SLICES];
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      request_in[slice] <= probe;
+      if (!rst_n) begin
+        for (int p = 0; p < PORTS; p++) begin
+          request_in[slice][p].valid <= 1'b0;
+        end
+      end
+    end
+  end
 
   // ROTATING PRIORITY
   // ahead[q][p] is set when port q precedes port p this cycle. It is decoded
@@ -68,14 +88,16 @@ module fve_xbar
   end
 
   // Re-issued probes beat fresh ones, then the rotation decides.
-  logic [PORTS-1:0] beats [PORTS];
+  logic [PORTS-1:0] beats [SLICES][PORTS];
 
   always_comb begin
-    for (int q = 0; q < PORTS; q++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        beats[q][p] = (q != p)
-                   && ((probe[q].replay && !probe[p].replay)
-                    || (probe[q].replay == probe[p].replay && ahead[q][p]));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          beats[slice][q][p] = (q != p)
+                            && ((request_in[slice][q].replay && !request_in[slice][p].replay)
+                             || (request_in[slice][q].replay == request_in[slice][p].replay && ahead[q][p]));
+        end
       end
     end
   end
@@ -92,18 +114,18 @@ module fve_xbar
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < PORTS; p++) begin
-        request[b][p] = probe[p].valid && probe[p].bank[b];
+        request[b][p] = request_in[bank_slice(b)][p].valid && request_in[bank_slice(b)][p].bank[b];
       end
       probed[b] = |request[b];
       winner_address[b] = '0;
       for (int p = 0; p < PORTS; p++) begin
         winner[b][p] = request[b][p];
         for (int q = 0; q < PORTS; q++) begin
-          if (request[b][q] && beats[q][p]) begin
+          if (request[b][q] && beats[bank_slice(b)][q][p]) begin
             winner[b][p] = 1'b0;
           end
         end
-        winner_address[b] = winner_address[b] | (winner[b][p] ? probe[p].address : 8'd0);
+        winner_address[b] = winner_address[b] | (winner[b][p] ? request_in[bank_slice(b)][p].address : 8'd0);
       end
     end
   end
@@ -137,30 +159,34 @@ module fve_xbar
   end
 
   // GRANTS TRAVEL WITH THE READ
-  // Sharing is decided in cycle 5 from registered winner addresses, to keep
-  // the compare off the bank's address path.
-  logic [PORTS-1:0]       requested_q;
-  logic [PORTS-1:0][7:0]  address_q;
-  logic [7:0]             winner_address_q [BANKS];
-  logic [PORTS-1:0][7:0]  pixel_select;
-  logic [PORTS-1:0]       served;
-  logic [PORTS-1:0]       served_q;
-  logic [PORTS-1:0]       lost_q;
-  logic [3:0]             lost_count;
-  logic [BANKS-1:0]       centre_here_q [5:6];
+  // Sharing is decided in the bank's read cycle from registered winner
+  // addresses, to keep the compare off the bank's address path.
+  logic [PORTS-1:0]            requested_q;
+  logic [PORTS-1:0][7:0]       address_q;
+  logic [7:0]                  winner_address_q [BANKS];
   logic [PORTS-1:0][BANKS-1:0] bank_select;
+  logic [PORTS-1:0][7:0]       pixel_select [SLICES];
+  logic [PORTS-1:0]            served;
+  logic [PORTS-1:0]            served_q;
+  logic [PORTS-1:0]            lost_q;
+  logic [3:0]                  lost_count;
+  logic [BANKS-1:0]            centre_here_q;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       winner_address_q[b] <= winner_address[b];
     end
     for (int p = 0; p < PORTS; p++) begin
-      address_q[p] <= probe[p].address;
+      address_q[p] <= request_in[0][p].address;
       for (int b = 0; b < BANKS; b++) begin
         bank_select[p][b] <= request[b][p];
       end
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        pixel_select[p][pixel] <= (probe[p].pixel == 3'(pixel));
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          pixel_select[slice][p][pixel] <= (request_in[slice][p].pixel == 3'(pixel));
+        end
       end
     end
   end
@@ -180,21 +206,19 @@ module fve_xbar
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      requested_q      <= '0;
-      served_q         <= '0;
-      lost_q           <= '0;
-      centre_here_q[5] <= '0;
-      centre_here_q[6] <= '0;
-      conflicts        <= '0;
+      requested_q   <= '0;
+      served_q      <= '0;
+      lost_q        <= '0;
+      centre_here_q <= '0;
+      conflicts     <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        requested_q[p] <= probe[p].valid;
+        requested_q[p] <= request_in[0][p].valid;
       end
-      served_q         <= served;
-      lost_q           <= requested_q & ~served;
-      centre_here_q[5] <= centre_here;
-      centre_here_q[6] <= centre_here_q[5];
-      conflicts        <= lost_count;
+      served_q      <= served;
+      lost_q        <= requested_q & ~served;
+      centre_here_q <= centre_here;
+      conflicts     <= lost_count;
     end
   end
 
@@ -205,36 +229,88 @@ module fve_xbar
     end
   end
 
-  // RETURN TO THE LANES AND THE DISPATCHER
-  // Bank and pixel selects are one-hot flops, so the return multiplexers are
-  // plain and-or trees.
-  logic [PORTS-1:0][BANKS-1:0] bank_select_q;
-  logic [PORTS-1:0][7:0]       pixel_select_q;
+  // RETURN SELECTS
+  // Each port gets one select flop for every bank and pixel, so the return
+  // multiplexer is a flat and-or tree whose selects drive 16 loads each. The
+  // centre select is copied for each quarter of the word for the same reason.
+  logic [PORTS-1:0][SOURCES-1:0]     source_select;
+  logic [QUARTERS-1:0][BANKS-1:0]    centre_select;
+  logic                              centre_return;
 
   always_ff @(posedge clk) begin
-    bank_select_q  <= bank_select;
-    pixel_select_q <= pixel_select;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          source_select[p][8 * b + pixel] <= bank_select[p][b] && pixel_select[bank_slice(b)][p][pixel];
+        end
+      end
+    end
+    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+      centre_select[quarter] <= centre_here_q;
+    end
+    if (!rst_n) begin
+      centre_return <= 1'b0;
+    end else begin
+      centre_return <= |centre_here_q;
+    end
+  end
+
+  // RETURN MULTIPLEXERS
+  // Each slice gathers its own banks' depths and registers them in its
+  // channel; the four slices are joined on the way to the lanes.
+  logic [PORTS-1:0][15:0] slice_depth [SLICES];
+  logic [PORTS-1:0][15:0] slice_depth_q [SLICES];
+  logic [127:0]           slice_centre [SLICES];
+  logic [127:0]           slice_centre_q [SLICES];
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_depth[slice]  = '0;
+      slice_centre[slice] = '0;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          slice_depth[bank_slice(b)][p] = slice_depth[bank_slice(b)][p]
+                                        | (bank_q[b][16 * pixel +: 16] & {16{source_select[p][8 * b + pixel]}});
+        end
+      end
+      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+        slice_centre[bank_slice(b)][32 * quarter +: 32] = slice_centre[bank_slice(b)][32 * quarter +: 32]
+                                                        | (bank_q[b][32 * quarter +: 32] & {32{centre_select[quarter][b]}});
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    fve_gated_register #(
+      .WIDTH (128)
+    ) u_centre_word (
+      .clk         (clk),
+      .enable      (centre_return),
+      .test_enable (scan_en),
+      .d           (slice_centre[slice]),
+      .q           (slice_centre_q[slice])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    slice_depth_q <= slice_depth;
+    if (!rst_n) begin
+      probe_served  <= '0;
+      centre_served <= 1'b0;
+    end else begin
+      probe_served  <= served_q;
+      centre_served <= centre_return;
+    end
   end
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      logic [127:0] word;
-      logic [15:0]  depth;
-      word  = '0;
-      depth = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        word = word | (bank_q[b] & {128{bank_select_q[p][b]}});
-      end
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        depth = depth | (word[16 * pixel +: 16] & {16{pixel_select_q[p][pixel]}});
-      end
-      probe_served[p] = served_q[p];
-      probe_depth[p]  = depth;
-    end
-    centre_served = |centre_here_q[6];
-    centre_word   = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      centre_word = centre_word | (bank_q[b] & {128{centre_here_q[6][b]}});
+    probe_depth = '0;
+    centre_word = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      probe_depth = probe_depth | slice_depth_q[slice];
+      centre_word = centre_word | slice_centre_q[slice];
     end
   end
 
