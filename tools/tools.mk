@@ -1,0 +1,27 @@
+# TOOL COMMANDS
+SYNTH       ?= gatesyn
+PNR         ?= laypnr -exit
+PNR_SHELL   ?= laypnr
+PNR_PYTHON  ?= openroad -python -no_splash
+SIM         ?= poppy
+EQUIV       ?= eqcheck
+VIEWER      ?= openroad -no_init -exit
+KLAYOUT     ?= klayout
+STA         ?= sta
+
+NUM_THREADS ?= 8
+
+# SYNTHESIS
+# $(call synthesize,LEVEL) writes build/LEVEL/synth.v, its reports and the
+# stages that guide the equivalence check. The top reads the engine's slow
+# view where it exists.
+synthesize = NUM_THREADS=$(NUM_THREADS) ENGINE_LIB=$(ENGINE_LIB_SLOW) $(SYNTH) tools/synth.tcl $(1)
+
+# EQUIVALENCE
+include tools/equiv.mk
+
+# NETLIST SIMULATION
+# $(call simulate_netlist,FILE LIST,TOP,PLUSARGS) runs a testbench on
+# gate-level netlists in four states from unknown registers, with the kit's
+# cell models and their specify blocks off.
+simulate_netlist = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads 4 -nospecify $(3)
