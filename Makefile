@@ -1,0 +1,80 @@
+include tools/tools.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= $(NUM_THREADS)
+LEVELS        := fve_engine fve_top
+RTL           := $(wildcard rtl/*.sv rtl/*.f)
+KIT_LIBERTY   := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*
+
+.PHONY: all synth-engine synth-top equiv-engine equiv-top bench bench-engine bench-top \
+	test ci signoff signoff-engine signoff-top
+
+all: synth-engine synth-top
+
+# A target is redone when the content of its inputs changes: the stamp is
+# rewritten only then.
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+.PRECIOUS: $(BUILD_DIR)/%/synth.inputs
+
+$(BUILD_DIR)/%/synth.inputs: $(RTL) constraints/%.sdc tools/synth.tcl FORCE
+	$(content_stamp)
+
+# The top is timed against the engine's slow view once the engine has been routed
+$(BUILD_DIR)/fve_top/synth.inputs: $(wildcard $(ENGINE_LIB_SLOW))
+
+$(BUILD_DIR)/%/synth.v: $(BUILD_DIR)/%/synth.inputs
+	@mkdir -p $(@D)/logs
+	$(call synthesize,$*) > $(@D)/logs/synth.log 2>&1 || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/logs/synth.log
+	python3 scripts/cells_by_unit.py $@ --top $* --liberty '$(KIT_LIBERTY)' \
+		--macro fakeram_256x128 --macro fakeram_256x64 --macro fve_engine --out $(@D)/cells_by_unit.txt
+
+synth-engine: $(BUILD_DIR)/fve_engine/synth.v
+synth-top: $(BUILD_DIR)/fve_top/synth.v
+
+# EQUIVALENCE
+# The last netlist that the flow wrote for each level, else the synthesized one
+last_netlist = $(firstword $(wildcard $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/place.v) $(BUILD_DIR)/$(1)/synth.v)
+
+equiv-engine: $(BUILD_DIR)/fve_engine/synth.v
+	$(call equivalence,fve_engine,$(call last_netlist,fve_engine),clk,rst_n=0)
+
+equiv-top: $(BUILD_DIR)/fve_top/synth.v
+	$(call equivalence,fve_top,$(call last_netlist,fve_top),clk pclk,rst_n=0 presetn=0)
+
+# SIGN-OFF COMMAND
+# Each level has its own report folder, so the two never empty each other's.
+bench-engine:
+	$(SIGNOFF) run signoff/fve_engine.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+		--out $(BUILD_DIR)/signoff/fve_engine.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/fve_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+		--out $(BUILD_DIR)/signoff/fve_top.bench
+
+bench: bench-engine bench-top
+
+signoff-engine: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds
+	$(SIGNOFF) run signoff/fve_engine.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-engine $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+	$(SIGNOFF) run signoff/fve_top.toml -j $(SIGNOFF_CORES)
+
+# Everything from a clean checkout, to GDS and the sign-off verdict of both levels
+signoff:
+	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS))
+	$(MAKE) signoff-top
+
+# CONTINUOUS INTEGRATION
+# The layout's part (flow-ci) places both levels and runs early-engine and early-top.
+test: bench flow-ci equiv-engine equiv-top
+
+ci: test
