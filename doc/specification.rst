@@ -184,3 +184,39 @@ An access takes five ``pclk`` cycles from its setup phase (three wait states), a
 A transfer that the master still presents when ``presetn`` rises is served as a new access, so a write held across an APB reset can be done once before the reset and once after it. A master that abandons a transfer when it asserts ``presetn`` can still see it performed once, when its request had reached the core in the two ``pclk`` cycles that the synchronizer takes. If the core is reset after it has performed an access but before the APB side has seen the acknowledge, the access ends with ``apb_pslverr``. Register effects are then undone by the reset, but a LOAD_DATA beat may already have written an engine SRAM word.
 
 An APB access that starts in the first ``pclk`` cycle after ``presetn`` rises waits with ``apb_pready`` low until the APB side leaves reset, and is then served. The core's synchronized reset ends two ``clk`` cycles after ``rst_n`` rises. An access whose setup phase is sampled at the first or second ``pclk`` edge after that ends with ``apb_pslverr`` and no effect; from the third edge on it is served. A reset shorter than the minimum can leave the handshake waiting until the next full-length reset.
+
+Engine port budgets
+-------------------
+
+Every engine port is registered next to its pins, and each budget counts from the mean clock arrival at the engine's registers.
+
+The broadcast and leaf paths leave the clock tree that the two levels share at the root. Of the 650 ps insertion budget, up to about 520 ps on each side is not shared, so the 5% early and late derates can cost 0.05 x 520 x 2 = 52 ps; we reserve 55 ps. The five H-tree taps may differ by 15 ps, so 70 ps of each 714 ps boundary path belongs to the clock alone. With the 21 ps setup uncertainty counted once, 623 ps is left for data across both levels.
+
+=====================  ==========  ==========  ================================================================
+Ports                  Max         Min         Split
+=====================  ==========  ==========  ================================================================
+inputs (broadcast,     400 ps      -45 ps      the top's clock-to-output and spine route with a fan-out of four (330 ps) plus the 70 ps of
+load, credits, reset)                          clock; the engine keeps 714 - 21 - 400 = 293 ps from its pin to its register
+outputs (leaf,         400 ps      -45 ps      the same split in the other direction
+credits, status)
+scan ports, func       400 ps      -45 ps      as the data ports
+all ports, shift       4,000 ps    -45 ps      40% of the 10 ns shift period
+=====================  ==========  ==========  ================================================================
+
+The hold margin for the unshared clock at FF, about 5% of some 310 ps each way plus the 15 ps tap spread, is taken inside the engine by the -45 ps minimum delays, so the top needs no hold repair at the boundary.
+
+Top ports carry the budgets of the requirements: ``depth_*`` and ``pose_*`` 320 ps against ``clk``, ``apb_*`` 2.5 ns against ``pclk``, drivers of BUFx4 strength and 10 fF loads. In functional mode the scan ports get 100 ps, since they carry nothing there and bits 0 to 15 pass straight through to the engines. Both resets are bounded to one period of the clock that they reset, with no hold check, and every crossing between ``pclk`` and ``clk`` is bounded to one ``clk`` period.
+
+Floorplan
+---------
+
+Engine. The side is the square root of the cell and macro area over 0.63, plus one row of core margin on every side, rounded up to a whole number of 2.16 um steps plus 1.08 um, so that a whole number of rows fits and mirrored copies keep their pins on track: 247.32 um at LANES = 4. The twelve window banks stand in the middle as two rows of three back-to-back pairs (R0 and MY), with the crossbar slices in the 13.17 um channels between the pairs' pin edges and a 10.8 um gap between the rows. Each lane's node and leaf SRAMs face each other (node MY, leaf R0) in columns on the west and east sides, with the lane's logic between their pins. A strip about 66 um deep along the north edge holds the broadcast receiver, dispatcher and leaf transmitter. Broadcast, load and reset pins are on the north edge (M5) and leaf, status and scan pins on the east edge (M4), from 4 um off the north-east corner, on every fourth track; ``clk`` is at the north midpoint. The copies are drawn R0 (SW), MY (SE), MX (NW) and R180 (NE), so every copy's pins face the centre.
+
+Top. The die is two engines plus the 70.2 um spine, 564.84 um square, with the engines flush with the die corners. The keep-out for the thermal and process monitor, 24 x 24 um, is centred 60 um west of the die centre on the horizontal bar, as a placement blockage and obstructions on M1 to M7 with the rows cut under it. The eight vote banks stand as four back-to-back pairs centred on the east arm, with 22.7 um channels. Depth pins are on the west edge, pose pins on the east, APB on the north, and scan, resets and test controls on the south, each group centred on its arm, with ``clk`` at the south midpoint.
+
+Power grid. The engine has M1 and M2 rails at 0.54 um, M3 straps 0.018 um wide every 10.8 um, M5 straps 0.12 um every 5.4 um and M6 straps 0.288 um every 5.4 um, which are also its supply pins. The top adds M7 straps 0.544 um wide every 21.6 um and an M8 and M9 mesh of 1.6 um every 21.6 um, reaching the engines through M6 to M7 vias. Only M8 and M9 cross the keep-out. The grid is fed at bumps on a 43.2 um grid for each rail, VDD and VSS in a checkerboard.
+
+Sizes
+-----
+
+Trial synthesis at LANES = 4 gives about 67,600 cells an engine (about 8,900 a lane) and about 52,900 at the top with the engines as black boxes. Of the accepted LANES values, 4 comes nearest to the 70,000 cells planned for an engine. With four engines the design holds about 323,000 cells before scan, clock tree and repair, and 88 SRAMs.
