@@ -2,7 +2,7 @@
 SYNTH       ?= gatesyn
 PNR         ?= laypnr -exit
 PNR_SHELL   ?= laypnr
-PNR_PYTHON  ?= openroad -python -no_splash
+PNR_PYTHON  ?= openroad -python -no_init -no_splash -exit
 SIM         ?= poppy
 EQUIV       ?= eqcheck
 VIEWER      ?= openroad -no_init -exit
