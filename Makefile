@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include model/model.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= $(NUM_THREADS)
