@@ -1,5 +1,8 @@
 set level [lindex $argv 0]
 set build_dir build/$level
+if {[info exists env(BUILD_DIR)]} {
+  set build_dir $env(BUILD_DIR)/$level
+}
 file mkdir $build_dir
 
 set platform /opt/orfs/flow/platforms/asap7

@@ -15,7 +15,7 @@ NUM_THREADS ?= 8
 # $(call synthesize,LEVEL) writes build/LEVEL/synth.v, its reports and the
 # stages that guide the equivalence check. The top reads the engine's slow
 # view where it exists.
-synthesize = NUM_THREADS=$(NUM_THREADS) ENGINE_LIB=$(ENGINE_LIB_SLOW) $(SYNTH) tools/synth.tcl $(1)
+synthesize = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) ENGINE_LIB=$(ENGINE_LIB_SLOW) $(SYNTH) tools/synth.tcl $(1)
 
 # EQUIVALENCE
 include tools/equiv.mk
