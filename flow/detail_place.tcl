@@ -14,9 +14,18 @@ repair_design
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+
+# TIMING REPAIR
+# Functional paths only. Shift runs at 10 ns, and scan_en's budget into every
+# scan flop would otherwise take the whole repair.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 
 # REPORTS
+# Functional timing, with scan_en still held at 0
 estimate_parasitics -placement
 set report $::env(REPORT_DIR)/place.rpt
 report_design_area > $report
@@ -26,6 +35,7 @@ report_tns >> $report
 report_checks -path_delay max -group_path_count 5 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts [exec cat $report]
+check_setup -verbose > $::env(REPORT_DIR)/place_check_setup.rpt
 
 write_db $::env(LEVEL_DIR)/place.odb
 write_def $::env(LEVEL_DIR)/place.def

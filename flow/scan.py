@@ -194,6 +194,9 @@ def stitch(block):
             head, tail = locations[piece[0]], locations[piece[-1]]
             if abs(tail[0] - start[0]) + abs(tail[1] - start[1]) < abs(head[0] - start[0]) + abs(head[1] - start[1]):
                 piece = list(reversed(piece))
+            # Out along every other place and back along the rest, so that the chain ends
+            # beside its start, where the scan_out pin stands next to scan_in.
+            piece = piece[0::2] + piece[1::2][::-1]
             ending = next(i for i in range(len(piece) - 1, -1, -1) if piece[i][-1] not in foreign)
             piece = piece[:ending] + piece[ending + 1:] + [piece[ending]]
             order = [by_name[name] for unit in piece for name in unit]

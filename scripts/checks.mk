@@ -131,3 +131,23 @@ checks-bad: $(ENGINE_DIR)/place.v $(TOP_DIR)/place.v $(ENGINE_DIR)/synth.v
 
 	! $(call utilization_check,tests/cases/targets/utilization_over.def) > $(TESTS_DIR)/checks/utilization_over.log 2>&1
 	$(call expect_failure,$(TESTS_DIR)/checks/utilization_over.log,tests/cases/targets/utilization_over.expected)
+
+# FLOW GATE
+# Negative slack that signoff/pending does not list, unconstrained endpoints,
+# constraints that match nothing, illegal placement and unconnected supplies
+# fail continuous integration.
+.PHONY: gate-place-engine gate-place-top flow-gate-bad
+gate_place = python3 scripts/flow_gate.py --level $(1) --stage place --report $(BUILD_DIR)/$(1)/reports/place.rpt \
+	--check-setup $(BUILD_DIR)/$(1)/reports/place_check_setup.rpt --logs $(wildcard $(BUILD_DIR)/$(1)/logs/*.log)
+
+gate-place-engine: $(ENGINE_DIR)/place.odb
+	$(call gate_place,fve_engine)
+
+gate-place-top: $(TOP_DIR)/place.odb
+	$(call gate_place,fve_top)
+
+flow-gate-bad:
+	! python3 scripts/flow_gate.py --level case --stage place --report tests/cases/flow_gate/negative_slack.rpt \
+		--check-setup tests/cases/flow_gate/clean_check_setup.rpt --pending tests/cases/flow_gate/empty_pending
+	! python3 scripts/flow_gate.py --level case --stage place --report tests/cases/flow_gate/clean.rpt \
+		--check-setup tests/cases/flow_gate/unconstrained_check_setup.rpt --pending tests/cases/flow_gate/empty_pending

@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Hold a level's layout reports to the rules of continuous integration."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = set()
+    for line in pathlib.Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith('#'):
+            keys.add(line.split()[0])
+    return keys
+
+
+def read_figures(report):
+    text = pathlib.Path(report).read_text()
+    figures = {}
+    for name, pattern in (('setup', r'^worst slack max\s+(-?[\d.]+)'),
+                          ('hold', r'^worst slack min\s+(-?[\d.]+)')):
+        match = re.search(pattern, text, re.MULTILINE)
+        if not match:
+            raise SystemExit(f'FAIL {report}: no line for the {name} slack')
+        figures[name] = float(match.group(1))
+    return text, figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--level', required=True)
+    parser.add_argument('--stage', required=True)
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--check-setup', required=True, help='the output of check_setup -verbose')
+    parser.add_argument('--logs', nargs='*', default=[])
+    parser.add_argument('--pending', default='signoff/pending')
+    args = parser.parse_args()
+
+    keys = pending_keys(args.pending) if pathlib.Path(args.pending).exists() else set()
+    text, figures = read_figures(args.report)
+    failures = []
+
+    # SLACK
+    # Before the clock tree the clocks are ideal and hold is not yet repaired, so
+    # hold is printed but judged only from the clock-tree stage on.
+    if args.stage == 'place':
+        print(f'NOTE {args.level}_{args.stage}_hold: {figures.pop("hold"):.2f} ps with ideal clocks, not judged before the clock tree')
+    for name, value in figures.items():
+        key = f'{args.level}_{args.stage}_{name}'
+        if value < 0 and key not in keys:
+            failures.append(f'{name} slack {value:.2f} ps, and signoff/pending has no row {key}')
+        print(f'{"PASS" if value >= 0 else "LISTED" if key in keys else "FAIL"} {key}: {value:.2f} ps')
+
+    # UNCONSTRAINED ENDPOINTS, LOOPS, UNCLOCKED REGISTERS
+    # check_setup prints nothing on a clean design.
+    for line in pathlib.Path(args.check_setup).read_text().splitlines():
+        if line.strip():
+            failures.append(f'check_setup: {line.strip()}')
+
+    # CONSTRAINTS THAT MATCH NOTHING, ILLEGAL PLACEMENT, UNCONNECTED SUPPLY
+    rules = ((r'\[WARNING STA-\d+\].*(not found|matched no|no .* matched)', 'a constraint that matches nothing'),
+             (r'\[ERROR DPL-\d+\]|\bcheck_placement\b.*fail', 'an illegal placement'),
+             (r'\[(WARNING|ERROR) PDN-\d+\].*(unconnected|floating)', 'an unconnected supply'))
+    for log in args.logs:
+        for line in pathlib.Path(log).read_text(errors='replace').splitlines():
+            for pattern, what in rules:
+                if re.search(pattern, line):
+                    failures.append(f'{what}: {log}: {line.strip()}')
+
+    for failure in failures:
+        print(f'FAIL {args.level} {args.stage}: {failure}')
+    print(f'{args.level} {args.stage}: {"fail" if failures else "pass"}')
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == '__main__':
+    main()
