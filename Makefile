@@ -10,7 +10,7 @@ RTL           := $(wildcard rtl/*.sv rtl/*.f)
 KIT_LIBERTY   := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*
 
 .PHONY: all synth-engine synth-top equiv-engine equiv-top bench bench-engine bench-top \
-	test ci signoff signoff-engine signoff-top
+	test ci signoff signoff-engine signoff-top model-test mutants mutants-engine mutants-top gates checks-ci
 
 all: synth-engine synth-top
 
@@ -74,8 +74,28 @@ signoff:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS))
 	$(MAKE) signoff-top
 
+# MODEL
+model-test:
+	python3 -m pytest -q model
+
+# MUTANTS
+mutants-engine:
+	$(SIGNOFF) run signoff/fve_engine.toml --only mutants -j $(SIGNOFF_CORES) \
+		--out $(BUILD_DIR)/signoff/fve_engine.mutants
+
+mutants-top:
+	$(SIGNOFF) run signoff/fve_top.toml --only mutants -j $(SIGNOFF_CORES) \
+		--out $(BUILD_DIR)/signoff/fve_top.mutants
+
+mutants: mutants-engine mutants-top
+
+# OWN CHECKS IN CI
+gates: flow-gate-bad gate-place-engine gate-place-top
+
+checks-ci: checks-bad scan-engine scan-top xcheck-engine xcheck-top
+
 # CONTINUOUS INTEGRATION
 # The layout's part (flow-ci) places both levels and runs early-engine and early-top.
-test: bench flow-ci equiv-engine equiv-top
+test: model-test bench mutants flow-ci gates checks-ci equiv-engine equiv-top
 
 ci: test
