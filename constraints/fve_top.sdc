@@ -108,6 +108,10 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[19]}]
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+  # Layout only: scan_en is timed against clk for its buffer tree, and the
+  # tester changes it with both clocks stopped, so its path into the pclk
+  # chain's flops is no clk-to-pclk transfer.
+  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # ASYNCHRONOUS RESETS

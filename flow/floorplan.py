@@ -10,6 +10,8 @@ from layout import (VERTICAL_EDGES, die_box, dbu, is_macro, is_top, level_file, 
 # and on a row boundary, and on the site grid in x.
 MACRO_Y_GRID = 2.16
 SITE_WIDTH = 0.054
+# Between the backs of a pair: the SRAMs' M4 obstructions need the wide-metal spacing (0.072 um).
+BACK_GAP = 2 * SITE_WIDTH
 
 
 def snap_up(value, grid):
@@ -58,7 +60,7 @@ def place_engine_macros(block):
 
     # Ten SRAM widths across; six channels share the rest equally: a lane channel in
     # each lane column, a side channel inside it, and two crossbar channels.
-    channel = ((x1 - x0) - 10 * width - 10 * dbu(block, SITE_WIDTH)) // 6
+    channel = ((x1 - x0) - 10 * width - 10 * dbu(block, SITE_WIDTH) - 6 * dbu(block, BACK_GAP)) // 6
     if channel < dbu(block, 8.0):
         sys.exit(f'error: channels of {microns(block, channel):.2f} um are too narrow')
     print(f'channels {microns(block, channel):.3f} um, rows at {[microns(block, r) for r in rows]}')
@@ -79,6 +81,8 @@ def place_engine_macros(block):
         cursor = x0 + 2 * width + 2 * channel + dbu(block, SITE_WIDTH)
         for slot in range(6):
             bank = banks[6 * row + slot]
+            if slot % 2:
+                cursor += dbu(block, BACK_GAP)
             cursor = place_macro(block, bank, cursor, rows[row], 'MY' if slot % 2 else 'R0')
             if slot % 2:
                 cursor += channel
@@ -113,11 +117,13 @@ def place_top_macros(block):
     width = banks[0].getMaster().getWidth()
     height = banks[0].getMaster().getHeight()
     pairs = len(banks) // 2
-    channel = (x1 - arm_start - pairs * 2 * width) // (pairs + 1)
+    channel = (x1 - arm_start - pairs * (2 * width + dbu(block, BACK_GAP))) // (pairs + 1)
     y = (y0 + y1) // 2 - height // 2
     print(f'vote bank channels {microns(block, channel):.3f} um')
     cursor = arm_start + channel
     for index, bank in enumerate(banks):
+        if index % 2:
+            cursor += dbu(block, BACK_GAP)
         cursor = place_macro(block, bank, cursor, y, 'MY' if index % 2 else 'R0')
         if index % 2:
             cursor += channel

@@ -11,15 +11,27 @@ TOP_NETLIST    ?= $(TOP_DIR)/synth.v
 ENGINE_SDC     ?= constraints/fve_engine.sdc
 TOP_SDC        ?= constraints/fve_top.sdc
 
-# The top reads the engine abstract that the newest engine stage wrote.
-ENGINE_LEF     ?= $(ENGINE_DIR)/fve_engine.lef
+# The top reads the routed engine's views: its abstract, its Liberty at SS and FF, its mean
+# insertion delay at SS (the latency target of the top's own tree) and its GDS.
+ENGINE_LEF      ?= $(ENGINE_DIR)/fve_engine.lef
+ENGINE_LIB_SLOW ?= $(ENGINE_DIR)/fve_engine_SS.lib
+ENGINE_LIB_FAST ?= $(ENGINE_DIR)/fve_engine_FF.lib
+ENGINE_VIEWS    := $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_DIR)/fve_engine_TT.lib $(ENGINE_LIB_FAST) \
+	$(ENGINE_DIR)/fve_engine_SS.latency
+ENGINE_GDS      ?= $(ENGINE_DIR)/final.gds
 
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,lef.tcl libraries.tcl floorplan.tcl floorplan.py layout.py scan.py grid.tcl)
 PLACE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,lef.tcl libraries.tcl global_place.tcl detail_place.tcl layout.py scan.py)
+CTS_SCRIPTS       := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl cts.tcl clock_sinks.tcl)
+HTREE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,htree.tcl htree_balance.tcl htree_taps.tcl)
+ROUTE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl route.tcl)
+VIEW_SCRIPTS      := $(addprefix $(FLOW_DIR)/,kit.tcl views.tcl)
 
 # Every stage gets the level's settings and these paths in its environment.
 fve_engine_paths = NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC)
-fve_top_paths    = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) ENGINE_LEF=$(ENGINE_LEF)
+fve_top_paths    = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) ENGINE_LEF=$(ENGINE_LEF) \
+	ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
+	ENGINE_LATENCY_FILE=$(ENGINE_DIR)/fve_engine_SS.latency GDS_BLOCKS=$(ENGINE_GDS)
 
 level_env = export PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) \
 	LEVEL_DIR=$(BUILD_DIR)/$(1) REPORT_DIR=$(BUILD_DIR)/$(1)/reports $($(1)_paths) && \
@@ -37,14 +49,16 @@ define stamp
 endef
 
 .PHONY: FORCE floorplan-engine place-engine floorplan-top place-top early-engine early-top \
-	check-floorplan-engine check-floorplan-top check-floorplan-bad picture-engine picture-top flow-ci
+	check-floorplan-engine check-floorplan-top check-floorplan-bad picture-engine picture-top flow-ci \
+	cts-engine route-engine views-engine gds-engine cts-top route-top gds-top \
+	check-route-engine check-route-top check-clock check-clock-bad flow-all
 FORCE:
 
 # ENGINE FLOORPLAN
 $(ENGINE_DIR)/floorplan.inputs: $(ENGINE_NETLIST) $(FLOW_DIR)/fve_engine.env $(FLOW_DIR)/pdn_engine.tcl $(FLOORPLAN_SCRIPTS) FORCE
 	$(stamp)
 
-$(ENGINE_DIR)/floorplan.odb $(ENGINE_DIR)/floorplan.def $(ENGINE_DIR)/fve_engine.lef &: $(ENGINE_DIR)/floorplan.inputs
+$(ENGINE_DIR)/floorplan.odb $(ENGINE_DIR)/floorplan.def $(ENGINE_DIR)/fve_engine_floorplan.lef &: $(ENGINE_DIR)/floorplan.inputs
 	$(call step,fve_engine,1_1_floorplan,$(PNR) $(FLOW_DIR)/floorplan.tcl)
 	$(call step,fve_engine,1_2_macros_pins,$(PNR_PYTHON) $(FLOW_DIR)/floorplan.py)
 	$(call step,fve_engine,1_3_scan_swap,$(PNR_PYTHON) $(FLOW_DIR)/scan.py swap)
@@ -63,8 +77,48 @@ $(ENGINE_DIR)/place.odb $(ENGINE_DIR)/place.def &: $(ENGINE_DIR)/place.inputs
 
 place-engine: $(ENGINE_DIR)/place.odb
 
+# ENGINE CLOCK TREE
+$(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/place.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(CTS_SCRIPTS) FORCE
+	$(stamp)
+
+$(ENGINE_DIR)/cts.odb $(ENGINE_DIR)/cts.def &: $(ENGINE_DIR)/cts.inputs
+	$(call step,fve_engine,3_cts,$(PNR) $(FLOW_DIR)/cts.tcl)
+
+cts-engine: $(ENGINE_DIR)/cts.odb
+
+# ENGINE ROUTING
+$(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/cts.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(ROUTE_SCRIPTS) FORCE
+	$(stamp)
+
+$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef $(ENGINE_DIR)/final.v &: $(ENGINE_DIR)/route.inputs
+	$(call step,fve_engine,5_route,$(PNR) $(FLOW_DIR)/route.tcl)
+
+route-engine: $(ENGINE_DIR)/final.odb
+
+# ENGINE VIEWS
+# Each corner's Liberty is written in a session of its own.
+$(ENGINE_DIR)/views.inputs: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env \
+		$(VIEW_SCRIPTS) FORCE
+	$(stamp)
+
+$(ENGINE_VIEWS) &: $(ENGINE_DIR)/views.inputs
+	$(call step,fve_engine,6_1_views_SS,VIEW_CORNER=SS $(PNR) $(FLOW_DIR)/views.tcl)
+	$(call step,fve_engine,6_2_views_TT,VIEW_CORNER=TT $(PNR) $(FLOW_DIR)/views.tcl)
+	$(call step,fve_engine,6_3_views_FF,VIEW_CORNER=FF $(PNR) $(FLOW_DIR)/views.tcl)
+
+views-engine: $(ENGINE_VIEWS)
+
+# ENGINE GDS
+$(ENGINE_DIR)/gds.inputs: $(ENGINE_DIR)/final.def $(FLOW_DIR)/fve_engine.env $(FLOW_DIR)/gds.py FORCE
+	$(stamp)
+
+$(ENGINE_GDS): $(ENGINE_DIR)/gds.inputs
+	$(call step,fve_engine,7_gds,$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py)
+
+gds-engine: $(ENGINE_GDS)
+
 # TOP FLOORPLAN
-$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(ENGINE_LEF) $(FLOW_DIR)/fve_top.env $(FLOW_DIR)/pdn_top.tcl $(FLOORPLAN_SCRIPTS) FORCE
+$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(FLOW_DIR)/fve_top.env $(FLOW_DIR)/pdn_top.tcl $(FLOORPLAN_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.inputs
@@ -76,7 +130,7 @@ $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.inputs
 floorplan-top: $(TOP_DIR)/floorplan.odb
 
 # TOP PLACEMENT
-$(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(ENGINE_LEF) $(FLOW_DIR)/fve_top.env $(PLACE_SCRIPTS) FORCE
+$(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(FLOW_DIR)/fve_top.env $(PLACE_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.inputs
@@ -85,6 +139,69 @@ $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.inputs
 	$(call step,fve_top,2_3_detail_place,$(PNR) $(FLOW_DIR)/detail_place.tcl)
 
 place-top: $(TOP_DIR)/place.odb
+
+# TOP CLOCK TREE
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(TOP_SDC) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env $(CTS_SCRIPTS) \
+		$(HTREE_SCRIPTS) FORCE
+	$(stamp)
+
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.inputs
+	$(call step,fve_top,3_cts,$(PNR) $(FLOW_DIR)/cts.tcl)
+
+cts-top: $(TOP_DIR)/cts.odb
+
+# TOP ROUTING
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(TOP_SDC) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env $(ROUTE_SCRIPTS) \
+		$(FLOW_DIR)/htree_taps.tcl $(FLOW_DIR)/htree_trim.tcl FORCE
+	$(stamp)
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(TOP_DIR)/final.v &: $(TOP_DIR)/route.inputs
+	$(call step,fve_top,5_1_route,$(PNR) $(FLOW_DIR)/route.tcl)
+	$(call step,fve_top,5_2_htree_trim,$(PNR) $(FLOW_DIR)/htree_trim.tcl)
+
+route-top: $(TOP_DIR)/final.odb
+
+# TOP GDS
+$(TOP_DIR)/gds.inputs: $(TOP_DIR)/final.def $(ENGINE_GDS) $(FLOW_DIR)/fve_top.env $(FLOW_DIR)/gds.py FORCE
+	$(stamp)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.inputs
+	$(call step,fve_top,7_gds,$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py)
+
+gds-top: $(TOP_DIR)/final.gds
+
+# ROUTER VIOLATIONS
+# The router's report lists what it left; a level passes with none.
+check-route-engine: $(ENGINE_DIR)/final.odb
+	@test -f $(ENGINE_DIR)/reports/route_drc.rpt
+	@! grep -H -c "violation type" $(ENGINE_DIR)/reports/route_drc.rpt
+	@echo "no router violations in fve_engine"
+
+check-route-top: $(TOP_DIR)/final.odb
+	@test -f $(TOP_DIR)/reports/route_drc.rpt
+	@! grep -H -c "violation type" $(TOP_DIR)/reports/route_drc.rpt
+	@echo "no router violations in fve_top"
+
+# FLAT CLOCK CHECK
+# Taps, insertion delay and skew from the top's clk pin, with both levels' netlists and parasitics.
+clock_env = export PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) \
+	CHECK_TOP=$(1) CHECK_NETLISTS="$(2)" CHECK_PARASITICS="$(3)" CHECK_TAPS=1
+
+check-clock: $(ENGINE_DIR)/final.v $(TOP_DIR)/final.v
+	$(call clock_env,fve_top,$(ENGINE_DIR)/final.v $(TOP_DIR)/final.v,$(TOP_DIR)/final.spef \
+		fve_engine=$(ENGINE_DIR)/final.spef) && $(PNR) scripts/check_clock.tcl > $(TOP_DIR)/reports/clock_check.rpt 2>&1 \
+		|| { grep -v '^read \|STA-11' $(TOP_DIR)/reports/clock_check.rpt | tail -n 40; exit 1; }
+	@grep -A100 '^[0-9]* flop and SRAM' $(TOP_DIR)/reports/clock_check.rpt
+
+# The bad case must fail, and fail for the reasons listed beside it.
+check-clock-bad:
+	@mkdir -p $(BUILD_DIR)/tests
+	$(call clock_env,fve_top,tests/cases/clock/bad_htree.v,) && ! $(PNR) scripts/check_clock.tcl > $(BUILD_DIR)/tests/bad_htree.log 2>&1
+	@grep -A100 '^[0-9]* flop and SRAM' $(BUILD_DIR)/tests/bad_htree.log
+	@grep -v '^#' tests/cases/clock/bad_htree.expected | while read -r line; do \
+		grep -qF -- "$$line" $(BUILD_DIR)/tests/bad_htree.log || { echo "missing failure: $$line"; exit 1; }; \
+	done
+	@echo "bad case failed as expected"
 
 # FLOORPLAN CHECK
 check-floorplan-engine: $(ENGINE_DIR)/place.def
@@ -114,7 +231,11 @@ early-top: $(TOP_DIR)/place.def
 	signoff run signoff/fve_top.toml --early $<
 
 # Everything of the layout that CI runs, in the order that fails soonest.
-flow-ci: check-floorplan-bad place-engine check-floorplan-engine early-engine place-top check-floorplan-top early-top
+flow-ci: check-floorplan-bad check-clock-bad place-engine check-floorplan-engine early-engine route-engine \
+	check-route-engine views-engine place-top check-floorplan-top early-top route-top check-route-top check-clock
+
+# Both levels to GDS, with every check of the layout.
+flow-all: flow-ci gds-engine gds-top
 
 # PICTURES
 picture-engine: $(ENGINE_DIR)/place.def

@@ -16,7 +16,7 @@ global_connect
 write_db $::env(LEVEL_DIR)/floorplan.odb
 write_def $::env(LEVEL_DIR)/floorplan.def
 
-# A partition also gives its abstract, which the top floorplan reads until a routed one replaces it.
+# A partition also gives an abstract of its floorplan, for top-level work before it is routed.
 if {![info exists ::env(ENGINE_PATTERN)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/$::env(DESIGN_NAME)_floorplan.lef
 }

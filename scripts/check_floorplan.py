@@ -135,12 +135,12 @@ def check_macros(block):
 
 
 def back_to_back_pairs(banks):
-    """Back-to-back pairs: an R0 SRAM whose back abuts an MY SRAM on its right."""
+    """Back-to-back pairs: an R0 SRAM whose back faces an MY SRAM on its right, at most 0.2 um away."""
     pairs = 0
     for left in banks:
         for right in banks:
             a, b = left.getBBox(), right.getBBox()
-            if orient(left) == 'R0' and orient(right) == 'MY' and a.yMin() == b.yMin() and 0 <= b.xMin() - a.xMax() <= 60:
+            if orient(left) == 'R0' and orient(right) == 'MY' and a.yMin() == b.yMin() and 0 <= b.xMin() - a.xMax() <= 200:
                 pairs += 1
     return pairs
 

@@ -151,3 +151,14 @@ flow-gate-bad:
 		--check-setup tests/cases/flow_gate/clean_check_setup.rpt --pending tests/cases/flow_gate/empty_pending
 	! python3 scripts/flow_gate.py --level case --stage place --report tests/cases/flow_gate/clean.rpt \
 		--check-setup tests/cases/flow_gate/unconstrained_check_setup.rpt --pending tests/cases/flow_gate/empty_pending
+
+.PHONY: gate-route-engine gate-route-top
+gate_route = python3 scripts/flow_gate.py --level $(1) --stage route --report $(BUILD_DIR)/$(1)/reports/route_summary.rpt \
+	--check-setup $(BUILD_DIR)/$(1)/reports/route_check_setup.rpt --drc $(BUILD_DIR)/$(1)/reports/route_drc.rpt \
+	--logs $(wildcard $(BUILD_DIR)/$(1)/logs/*route*.log)
+
+gate-route-engine: $(ENGINE_DIR)/final.odb
+	$(call gate_route,fve_engine)
+
+gate-route-top: $(TOP_DIR)/final.odb
+	$(call gate_route,fve_top)

@@ -16,9 +16,19 @@ def pending_keys(path):
     return keys
 
 
-def read_figures(report):
+def read_figures(report, stage):
     text = pathlib.Path(report).read_text()
     figures = {}
+    if stage == 'route':
+        # The last block of the route summary, after extraction
+        block = text[text.rfind('detailed route, extracted'):] if 'detailed route, extracted' in text else ''
+        for corner in ('slow', 'fast'):
+            match = re.search(rf'^\s*{corner}\s+setup WNS\s+(-?[\d.]+)\s+TNS\s+(-?[\d.]+)\s+hold WNS\s+(-?[\d.]+)', block, re.MULTILINE)
+            if not match:
+                raise SystemExit(f'FAIL {report}: no extracted {corner} line')
+            figures[f'setup_{corner}'] = float(match.group(1))
+            figures[f'hold_{corner}'] = float(match.group(3))
+        return text, figures
     for name, pattern in (('setup', r'^worst slack max\s+(-?[\d.]+)'),
                           ('hold', r'^worst slack min\s+(-?[\d.]+)')):
         match = re.search(pattern, text, re.MULTILINE)
@@ -34,12 +44,13 @@ def main():
     parser.add_argument('--stage', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--check-setup', required=True, help='the output of check_setup -verbose')
+    parser.add_argument('--drc', help='the router\'s violation report')
     parser.add_argument('--logs', nargs='*', default=[])
     parser.add_argument('--pending', default='signoff/pending')
     args = parser.parse_args()
 
     keys = pending_keys(args.pending) if pathlib.Path(args.pending).exists() else set()
-    text, figures = read_figures(args.report)
+    text, figures = read_figures(args.report, args.stage)
     failures = []
 
     # SLACK
@@ -58,6 +69,14 @@ def main():
     for line in pathlib.Path(args.check_setup).read_text().splitlines():
         if line.strip():
             failures.append(f'check_setup: {line.strip()}')
+
+    # ROUTER VIOLATIONS
+    if args.drc:
+        count = pathlib.Path(args.drc).read_text().count('violation type')
+        key = f'{args.level}_{args.stage}_drc'
+        if count and key not in keys:
+            failures.append(f'{count} router violations, and signoff/pending has no row {key}')
+        print(f'{"PASS" if not count else "LISTED" if key in keys else "FAIL"} {key}: {count} violations')
 
     # CONSTRAINTS THAT MATCH NOTHING, ILLEGAL PLACEMENT, UNCONNECTED SUPPLY
     rules = ((r'\[WARNING STA-\d+\].*(not found|matched no|no .* matched)', 'a constraint that matches nothing'),
