@@ -118,6 +118,10 @@ if {$sdc_mode eq "flow"} {
 # rst_n and presetn are asserted at any time and enter through their
 # synchronizers (in shift, through the test_mode bypass). Each is bounded to one
 # period of the clock that it resets, and has no hold check.
+# The input delays only give each pin its clock, so that no endpoint behind
+# it is left without one; the bounds below replace the checks they start.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]

@@ -160,5 +160,7 @@ gate_route = python3 scripts/flow_gate.py --level $(1) --stage route --report $(
 gate-route-engine: $(ENGINE_DIR)/final.odb
 	$(call gate_route,fve_engine)
 
+# The top's APB slave reads neither the byte address bits nor penable (its
+# access starts at the setup phase); the sign-off configuration allows them.
 gate-route-top: $(TOP_DIR)/final.odb
-	$(call gate_route,fve_top)
+	$(call gate_route,fve_top) --unread 'apb_paddr[0]' 'apb_paddr[1]' apb_penable
