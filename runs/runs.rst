@@ -1,0 +1,136 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are setup WNS, setup TNS and hold WNS in ps, at SS unless marked, with 5% OCV and the 21 ps and 8 ps uncertainties; before the clock tree the clocks are ideal. Overflow is global-route overflow beyond the capacity held back. The router left no violations in any routed run. Cell area is the standard cells' area without SRAMs and engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - RTL
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Cell area um2
+     - Record
+   * - trial-1
+     - engine
+     - placement
+     - 21:38 tree
+     - -602
+     - -1.59e6
+     - -36
+     - n/a
+     - 9,002 (synth)
+     - first layout, no timing repair
+   * - trial-1
+     - top
+     - placement
+     - 21:28 tree
+     - -597
+     - -1.66e6
+     - +27
+     - n/a
+     - n/a
+     - first layout, no timing repair
+   * - synth-2
+     - both
+     - synthesis
+     - 610feb6
+     - met / -130 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 9,002 / 6,294
+     - ``synth_trial.rst``
+   * - throughput-1
+     - top
+     - bench
+     - 6b26fee
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_throughput.rst``
+   * - engine-it1 to it7
+     - engine
+     - placement
+     - 97eedb6
+     - -23 to +24.6 (own repair)
+     - 0 to -271
+     - n/a
+     - n/a
+     - n/a
+     - ``engine_placement.rst``
+   * - place-3
+     - engine
+     - placement
+     - 295d615
+     - -502.69
+     - -2.41e6
+     - -36.20
+     - n/a
+     - n/a
+     - this table
+   * - place-4
+     - engine
+     - placement
+     - 295d615
+     - +16.19
+     - 0
+     - -25.12
+     - n/a
+     - n/a
+     - this table
+   * - place-4
+     - top
+     - placement
+     - 295d615
+     - -71.65
+     - -3,844
+     - +25.80
+     - n/a
+     - n/a
+     - this table
+   * - place-5
+     - top
+     - placement
+     - 295d615
+     - -32.06
+     - -351
+     - +27.98
+     - n/a
+     - n/a
+     - this table
+   * - route-5
+     - engine
+     - detailed routing
+     - 295d615
+     - -49.30 SS, +120.04 FF
+     - -2,456
+     - +22.00 SS, -6.25 FF
+     - none
+     - 13,160
+     - this table
+   * - route-5
+     - top
+     - detailed routing
+     - 295d615
+     - -44.02 SS, +182.94 FF
+     - -607
+     - +27.74 SS, +5.16 FF
+     - none
+     - 9,743
+     - this table
+
+Notes on the rows:
+
+- trial-1 placed the first trial netlists with ``repair_design`` only and no timing repair. The worst paths were deep logic and fan-out inside the lanes and from the crossbar into them.
+- place-3 is the placement of CI at commit d01fd59, which did not repair timing yet. Its worst path was a scan chain's end, ten inverters away from its ``scan_out`` pin.
+- place-4 repairs setup at placement with ``scan_en`` held at 0 and ends each chain beside its pins (commit 1c27777). The engine meets 714 ps at placement with 16 ps to spare. The top's worst path was the leaf merge's 59-bit key compare into its FIFO count in one cycle, with no timing view of the engines yet.
+- place-5 and route-5 are one run of the whole flow of commit 3cf4964, with the top reading the routed engine's views. Setup repair at the clock tree and after global routing holds ``scan_en`` at 0, and hold repair leaves it free. The engine loses 66 ps from placement to routing, mostly in the crossbar's return and the lanes' offset arithmetic. Its hold miss at FF is on broadcast inputs against their -45 ps minimum input delay. The flat clock check passed with the taps within 2.7 ps at SS, an insertion delay of 546.7 ps and a skew of 73.7 ps. SLVT is 8.4% of the engine's cells and 17.3% of the top's, and hold buffers 5.12% and 0.61% of cell area.
+- Rows marked RTL 295d615 used netlists synthesized from that commit, whose RTL equals that of 97eedb6 for the engine and 6b26fee for the top.
