@@ -6,58 +6,98 @@ The plan was reviewed before design work by reviewers who had only the requireme
 First review
 ------------
 
-====  ==========================================================  ========  ===============================================================  ==========================================
-ID    Failing case                                                Severity  Fix                                                              Covered by
-====  ==========================================================  ========  ===============================================================  ==========================================
-R1    424 = 8 x 48 + 40, so slots taken from the frame's line     high      Window slots follow a line counter that runs across frames;      engine:frames, top:workload
-      number let line 0 of frame N+1 overwrite line 384 of frame            the frame line number serves only for the bounds.
-      N while lines 401 to 423 are still classified.
-R2    A lane hold lets a bank output register take another       high      No barrel stall. A lost probe is re-issued on its slot's next    engine:collide; placed timing of the
-      lane's word, and lane-to-arbiter-to-lane with a 1,200-flop            turn with priority; the return path has a fixed latency.          request path at SS
-      hold does not fit in 714 ps (about 810 ps at SS).
-R3    16 lanes give 1.33 votes a cycle into a merge of one a      high      Filter on all four FIFO heads against each joint's smallest      top:votes, top:workload
-      cycle, and each replacement holds a bank for nine cycles.             kept key; one queue for each vote bank; a six-level tournament
-                                                                            makes a replacement seven bank cycles.
-R4    A lane starting line n+1 probes line n+24 before it is      high      Line n+24 is written once no pixel of line n-1 or earlier is     engine:apart, engine:ideal
-      written; the strict rule also drains every barrel (12.28              in flight; a pixel of line n is released once line n+23 is
-      cycles a pixel).                                                      written.
-R5    With the bank taken from the line alone, a far subject's    medium    bank = (n + 5 x word) mod 12.                                    engine:short, engine:workload,
-      probes fall on five to seven banks: 20 to 25 cycles a                                                                                  top:workload
-      pixel.
-R6    A six-cycle core reset during a held APB request performs   medium    Minimum reset length of 32 clk and 4 pclk cycles; the core       top:resets
-      the write after the APB side has returned an error.                   side waits for the request low after reset; the APB side waits
-                                                                            for the acknowledge low after an error.
-R7    After a swap, mean-shift reads all 64 slots, most from an   medium    Counts swap with the halves; mean-shift reads only slots below   top:empty
-      older frame or from power-up; an empty joint divides by               the count; an empty joint gives a flagged beat.
-      zero.
-R8    Clearing run mid-frame leaves lines unclassifiable, so      medium    Run acts at frame boundaries; idle covers the window and the     top:stopload
-      idle never rises, or a load mixes two models.                         vote path; a flush discards a partial frame.
-R9    Under the 650 ps insertion budget about 520 ps of each      low       Engine port budgets leave 10% of insertion less the trunk.       flat timing at SS and FF
-      side's clock is not shared, so 5% OCV costs about 55 ps.
-====  ==========================================================  ========  ===============================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 424 = 8 x 48 + 40, so slots taken from the frame's line number let line 0 of frame N+1 overwrite line 384 of frame N while lines 401 to 423 are still classified.
+     - high
+     - Window slots follow a line counter that runs across frames; the frame line number serves only for the bounds.
+     - engine:frames, top:workload
+   * - R2
+     - A lane hold lets a bank output register take another lane's word, and lane-to-arbiter-to-lane with a 1,200-flop hold does not fit in 714 ps (about 810 ps at SS).
+     - high
+     - No barrel stall. A lost probe is re-issued on its slot's next turn with priority; the return path has a fixed latency.
+     - engine:collide; placed timing of the request path at SS (``runs/engine_placement.rst``)
+   * - R3
+     - 16 lanes give 1.33 votes a cycle into a merge of one a cycle, and each replacement holds a bank for nine cycles.
+     - high
+     - Filter on all four FIFO heads against each joint's smallest kept key; one queue for each vote bank; a six-level tournament makes a replacement seven bank cycles.
+     - top:votes, top:workload
+   * - R4
+     - A lane starting line n+1 probes line n+24 before it is written; the strict rule also drains every barrel (12.28 cycles a pixel).
+     - high
+     - Line n+24 is written once no pixel of line n-1 or earlier is in flight; a pixel of line n is released once line n+23 is written.
+     - engine:apart, engine:ideal
+   * - R5
+     - With the bank taken from the line alone, a far subject's probes fall on five to seven banks: 20 to 25 cycles a pixel.
+     - medium
+     - bank = (n + 5 x word) mod 12.
+     - engine:short, engine:workload, top:workload
+   * - R6
+     - A six-cycle core reset during a held APB request performs the write after the APB side has returned an error.
+     - medium
+     - Minimum reset length of 32 clk and 4 pclk cycles; the core side waits for the request low after reset; the APB side waits for the acknowledge low after an error.
+     - top:resets
+   * - R7
+     - After a swap, mean-shift reads all 64 slots, most from an older frame or from power-up; an empty joint divides by zero.
+     - medium
+     - Counts swap with the halves; mean-shift reads only slots below the count; an empty joint gives a flagged beat.
+     - top:empty
+   * - R8
+     - Clearing run mid-frame leaves lines unclassifiable, so idle never rises, or a load mixes two models.
+     - medium
+     - Run acts at frame boundaries; idle covers the window and the vote path; a flush discards a partial frame.
+     - top:stopload
+   * - R9
+     - Under the 650 ps insertion budget about 520 ps of each side's clock is not shared, so 5% OCV costs about 55 ps.
+     - low
+     - Engine port budgets leave 10% of insertion less the trunk.
+     - flat timing at SS and FF
 
 Second review
 -------------
 
-====  ==========================================================  ========  ===============================================================  ==========================================
-ID    Failing case                                                Severity  Fix                                                              Covered by
-====  ==========================================================  ========  ===============================================================  ==========================================
-S1    With no frame after it, a frame's last 23 lines wait for    high      Once a frame's last line is written, all its remaining lines     engine:frames, top:stopload
-      lines that never come: no marker, no pose, and the engines            are released; probes below the frame read the background.
-      never become idle, so every load is refused.
-S2    Lanes that reach frame N+1 first send its votes before      high      No pixel of frame N+1 is released until every lane has           engine:frames, top:frames
-      another lane's last votes and marker of frame N, and the              finished frame N and its marker is queued.
-      top counts them in frame N.
-S3    The halves swap while votes of frame N still wait in a      medium    Swap only when every bank queue and update is done; the swap     top:votes, top:frames
-      bank queue; the filter keeps frame N's weakest weights and            clears the filter's smallest keys and full flags.
-      drops frame N+1 votes.
-S4    An asynchronous reset assertion reaches the synchronous     medium    Both edges of each reset pass a plain two-stage synchronizer,    top:resets; crossing check
-      resets of the held address, data and request at different            so a domain enters and leaves reset on one edge.
-      times, so a request can carry partly cleared data.
-S5    "Ties keep the older vote" needs ages that are not stored,  medium    Votes are ranked by (weight, X, Y, Z); the filter drops only     top:votes, top:ties
-      and arrival order depends on timing, so one frame can give            votes whose key is not above the smallest kept key. The kept
-      two poses.                                                            set is order-independent.
-S6    A scaled offset beyond 23 lines or 63 pixels has no         low       Each scaled component is clamped to +-63 pixels and +-23 lines   engine:short, top:clamp
-      defined result, and forest training must match the                   before the frame bounds; the rule is part of the model
-      hardware.                                                             definition.
-====  ==========================================================  ========  ===============================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With no frame after it, a frame's last 23 lines wait for lines that never come: no marker, no pose, and the engines never become idle, so every load is refused.
+     - high
+     - Once a frame's last line is written, all its remaining lines are released; probes below the frame read the background.
+     - engine:frames, top:stopload
+   * - S2
+     - Lanes that reach frame N+1 first send its votes before another lane's last votes and marker of frame N, and the top counts them in frame N.
+     - high
+     - No pixel of frame N+1 is released until every lane has finished frame N and its marker is queued.
+     - engine:frames, top:frames
+   * - S3
+     - The halves swap while votes of frame N still wait in a bank queue; the filter keeps frame N's weakest weights and drops frame N+1 votes.
+     - medium
+     - Swap only when every bank queue and update is done; the swap clears the filter's smallest keys and full flags.
+     - top:votes, top:frames
+   * - S4
+     - An asynchronous reset assertion reaches the synchronous resets of the held address, data and request at different times, so a request can carry partly cleared data.
+     - medium
+     - Both edges of each reset pass a plain two-stage synchronizer, so a domain enters and leaves reset on one edge.
+     - top:resets; crossing check
+   * - S5
+     - "Ties keep the older vote" needs ages that are not stored, and arrival order depends on timing, so one frame can give two poses.
+     - medium
+     - Votes are ranked by (weight, X, Y, Z); the filter drops only votes whose key is not above the smallest kept key. The kept set is order-independent.
+     - top:votes, top:ties
+   * - S6
+     - A scaled offset beyond 23 lines or 63 pixels has no defined result, and forest training must match the hardware.
+     - low b
+     - Each scaled component is clamped to +-63 pixels and +-23 lines efore the frame bounds; the rule is part of the model definition.
+     - engine:short, top:clamp

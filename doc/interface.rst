@@ -106,15 +106,17 @@ Bits     Field
 
 Each SRAM beat writes its quarter into a 128-bit staging register of the engine. A beat with quarter 3 then writes the staging word into the addressed SRAM, so quarters 0 to 2 must come first. A configuration beat writes one engine configuration register at once.
 
-============  =============================  ==============
-Index         Engine configuration register  Reset value
-============  =============================  ==============
-0             frame width in pixels, 9:0     512
-1             background depth, 15:0         20000
-2             vote threshold, 10:0           0
-4, 5, 6, 7    sensor 0: CX 9:0, CY 8:0, INV_FX 15:0, INV_FY 15:0   256, 212, 45965, 45965
-8, 9, 10, 11  sensor 1: CX, CY, INV_FX, INV_FY                      256, 212, 45965, 45965
-============  =============================  ==============
+============  ====================================  =========================
+Index         Engine configuration register         Reset value
+============  ====================================  =========================
+0             frame width in pixels, 9:0            512
+1             background depth, 15:0                20000
+2             vote threshold, 10:0                  0
+4, 5, 6, 7    sensor 0: CX, CY, INV_FX, INV_FY      256, 212, 45965, 45965
+8, 9, 10, 11  sensor 1: CX, CY, INV_FX, INV_FY      256, 212, 45965, 45965
+============  ====================================  =========================
+
+CX is bits 9:0, CY bits 8:0 and INV_FX and INV_FY bits 15:0 of the data.
 
 Other indices are ignored. The top writes these registers only through its own copies in `fve_regs` (see "Registers"), so both levels always hold the same values.
 
@@ -155,18 +157,26 @@ Leaf port record
 
 Bit 0 tells a vote (0) from an end-of-frame marker (1).
 
-=======  ===========================  =======  =====================================
-Vote                                  Marker
-------------------------------------  ---------------------------------------------
-Bits     Field                        Bits     Field
-=======  ===========================  =======  =====================================
-0        0                            0        1
-4:1      joint                        1        the frame was flushed
-15:5     weight                       15:2     0
-31:16    s, X in mm                   47:16    bank conflicts of the frame
-47:32    s, Y in mm                   63:48    0
+=======  =====================================
+Bits     Vote
+=======  =====================================
+0        0
+4:1      joint
+15:5     weight
+31:16    s, X in mm
+47:32    s, Y in mm
 63:48    s, Z in mm
-=======  ===========================  =======  =====================================
+=======  =====================================
+
+=======  =====================================
+Bits     End-of-frame marker
+=======  =====================================
+0        1
+1        the frame was flushed
+15:2     0
+47:16    bank conflicts of the frame
+63:48    0
+=======  =====================================
 
 The bank-conflict count is the number of probe requests that lost arbitration during the frame, saturating at 2^32-1.
 

@@ -18,18 +18,63 @@ Iterations
 
 WNS and TNS in ps at SS. "Functional" holds ``scan_en`` at 0 and leaves ``scan_out`` untimed.
 
-===========  ===============  ==============  ============================  ===================  ======================
-Run          Cells, flops     Flow WNS        Functional WNS / TNS          Repair keeping logic Repair rebuilding logic
-===========  ===============  ==============  ============================  ===================  ======================
-first RTL    54,939, 17,411   -422            -422 / -169,810               -63 / -12,839        +10.6 / 0
-bench fixes  54,894, 17,417   -359            -359 / -110,224               -62 / -6,959         not run
-it1          62,495, 21,540   -376            -316 / -127,091               +12 / 0              not run
-it2          67,972, 23,124   -369            -309 / -146,770               -20 / -866           not run
-it3          66,602, 23,536   -303            -293 / -90,150                -80 / -3,848         -40 / -638
-it4          67,174, 23,696   -372            -359 / -90,867                -101 / -4,912        -27 / -368
-it5          67,203, 23,644   -459            -459 / -95,482                -110 / -9,568        +19.4 / 0
-it7 (kept)   67,565, 24,023   -507            -417 / -120,095               -23 / -271           +24.6 / 0
-===========  ===============  ==============  ============================  ===================  ======================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells, flops
+     - Flow WNS
+     - Functional WNS / TNS
+     - Repair keeping logic
+     - Repair rebuilding logic
+   * - first RTL
+     - 54,939, 17,411
+     - -422
+     - -422 / -169,810
+     - -63 / -12,839
+     - +10.6 / 0
+   * - bench fixes
+     - 54,894, 17,417
+     - -359
+     - -359 / -110,224
+     - -62 / -6,959
+     - not run
+   * - it1
+     - 62,495, 21,540
+     - -376
+     - -316 / -127,091
+     - +12 / 0
+     - not run
+   * - it2
+     - 67,972, 23,124
+     - -369
+     - -309 / -146,770
+     - -20 / -866
+     - not run
+   * - it3
+     - 66,602, 23,536
+     - -303
+     - -293 / -90,150
+     - -80 / -3,848
+     - -40 / -638
+   * - it4
+     - 67,174, 23,696
+     - -372
+     - -359 / -90,867
+     - -101 / -4,912
+     - -27 / -368
+   * - it5
+     - 67,203, 23,644
+     - -459
+     - -459 / -95,482
+     - -110 / -9,568
+     - +19.4 / 0
+   * - it7 (kept)
+     - 67,565, 24,023
+     - -507
+     - -417 / -120,095
+     - -23 / -271
+     - +24.6 / 0
 
 Results swing by about 60 ps from one synthesis to the next, because synthesis sizes every adder to just meet the period by its own estimate and placement then shows that logic 20 to 35% slower. Splitting a stage therefore gives back slack only after repair. We kept it7, whose unrepaired figure is worse than the first RTL's, because it is the best after repair.
 
