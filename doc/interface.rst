@@ -246,7 +246,7 @@ Case                                                         Outcome
 ===========================================================  ==============================================================
 Two probes on one bank in one cycle, different words         one is served, the other is re-issued ten cycles later; results are unchanged
 Two probes on one word of one bank in one cycle              one read serves both
-Window write and probe read on one bank in one cycle         the write waits; a probe never reads a line that is being written (release rule)
+Window write and probe read on one bank in one cycle         the write waits, ten cycles at most, then displaces the probes; no probe reads a line being written
 APB write to a W1C or RC register while the core sets it     the core's update wins for STATUS bits; the write wins for counters (they read 0)
 APB write of CONTROL.run while a frame is in progress        run is taken at once; the ingest finishes the frame through ``depth_eof`` before it stops
 Model load while classification runs or any unit is busy     refused, flagged and ``apb_pslverr``; no SRAM or register changes

@@ -43,7 +43,7 @@ Seven cover properties show that the close cases occur, for example a line writt
 Barrel and crossbar
 -------------------
 
-Each cycle the slot at the current barrel position of every lane sends the probes it still needs. A new node test sends two new probes, and a test that lost one sends only the lost one again, with priority. At each bank one request wins, in the order given by the priority pointer, and every request to the winner's word shares the read. The grant and the bank output register travel down a fixed-latency pipeline to the slot that asked, which either loads the depth or marks the probe for its next turn. A window access (a write, or a centre read of the dispatcher) takes its bank in a cycle with no probe on it.
+Each cycle the slot at the current barrel position of every lane sends the probes it still needs. A new node test sends two new probes, and a test that lost one sends only the lost one again, with priority. At each bank one request wins, in the order given by the priority pointer, and every request to the winner's word shares the read. The grant and the bank output register travel down a fixed-latency pipeline to the slot that asked, which either loads the depth or marks the probe for its next turn. A window access (a write, or a centre read of the dispatcher) takes its bank in a cycle with no probe on it, and after ten cycles of waiting ahead of every probe, as the engine now does.
 
 Competition at a bank in one cycle involves one slot of each lane only, because all barrels turn together. What decides fairness is therefore how far the pointer moves between two turns of one slot. With the pointer moving one port a cycle, that is 10 mod 2 x LANES ports, which is 2 at four lanes, 4 at three and 2 at two. The model keeps that step.
 
@@ -54,7 +54,8 @@ lanes, ports               4, 8               2, 4                    3, 6 and 4
 barrel turn                10 cycles          2 cycles                1 cycle
 arbitration to depth       3 cycles           1 cycle                 in the same cycle
 banks, words a bank        12, 256            2, 3 (or 1, 4)          1, 4
-pointer step a turn        10 mod 8 = 2       2                       4 and 2
+pointer step a turn        1 (10 mod 8 = 2    2                       4 and 2
+                           before the fix)
 =========================  =================  ======================  ===========================
 
 Four cover properties show a slot holding one depth while its other probe waits, a shared read, a test losing twice and an access waiting. The model follows the lost arbitrations of lane 0 slot 0 and starts from every pointer value, which by rotation covers every port and slot. The following are checked:
@@ -112,8 +113,8 @@ The window model finds no error in the write, release, frame and flush rules as 
 
 The barrel model finds two faults in the crossbar rules:
 
-- With the pointer moving one port a cycle, a probe can wait for ever at four lanes, the default. At a given barrel position the pointer then takes only every other value, so a port can stay behind re-issued probes of other lanes that keep coming back in turn. The pattern below repeats every four turns and lane 0's probe is never served. At three lanes a node test lost more than 40 arbitrations in the model. At two lanes it stays bounded (at most 5 in ``barrel_one_bank_cycle``). We propose that the pointer moves one port per barrel turn (when the barrel position wraps). A node test then loses at most 2 x LANES arbitrations, because in one of any 2 x LANES consecutive turns the pointer stands on each of its ports. The runs reach that bound at two and four lanes.
-- A window access that only takes a bank in a cycle with no probe on it waits for ever while probes hit its bank every cycle. We propose that an access that has waited one full turn (10 cycles) takes its bank in the next cycle ahead of every probe, and the probes it displaces are re-issued as usual. The access then waits at most 10 cycles. One such access cost a node test two more lost arbitrations in ``barrel_access``.
+- With the pointer moving one port a cycle, a probe can wait for ever at four lanes, the default. At a given barrel position the pointer then takes only every other value, so a port can stay behind re-issued probes of other lanes that keep coming back in turn. The pattern below repeats every four turns and lane 0's probe is never served. At three lanes a node test lost more than 40 arbitrations in the model. At two lanes it stays bounded (at most 5 in ``barrel_one_bank_cycle``). The engine's pointer now moves one port per barrel turn (when the barrel position wraps). A node test then loses at most 2 x LANES arbitrations, because in one of any 2 x LANES consecutive turns the pointer stands on each of its ports. The runs reach that bound at two and four lanes.
+- A window access that only takes a bank in a cycle with no probe on it waits for ever while probes hit its bank every cycle. The engine now lets an access that has waited one full turn (10 cycles) take its bank in the next cycle ahead of every probe, and the probes it displaces are re-issued as usual. The access then waits at most 10 cycles. One such access cost a node test two more lost arbitrations in ``barrel_access``.
 
 Starvation pattern at four lanes, at a barrel position where the pointer is odd. Lane 0's first probe (port 0) waits for word a of bank B. Lanes 2 and 3 send their second probes (ports 5 and 7) to bank B at words b and c, and their first probes to other banks. Each of them starts a new node test in the turn after its second probe is served, so that probe loses once as a new request and is re-issued in the next turn.
 

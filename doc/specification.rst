@@ -126,7 +126,7 @@ A lane holds ten pixel slots in a barrel and starts one test a cycle. A probe th
 Crossbar
 ~~~~~~~~
 
-The crossbar joins 2 x LANES probe ports to the twelve banks. Each bank serves one request a cycle. Re-issued probes come first; among equals, priority rotates by one port each cycle. Probes to the same word of a bank in one cycle share the read. The grant travels back with the data at a fixed latency, so nothing already in flight depends on later arbitration. A window write takes its bank only in a cycle with no probe on it, and the dispatcher's centre read only in a cycle with neither a probe nor a write on it. The bank-conflict count of a frame counts every probe request that loses arbitration, re-issued ones included.
+The crossbar joins 2 x LANES probe ports to the twelve banks. Each bank serves one request a cycle. Re-issued probes come first, and among equals the priority rotates by one port each barrel turn of ten cycles. All barrels turn together from reset and lane k drives ports 2k and 2k + 1, so a node test loses at most 2 x LANES arbitrations to other probes. Probes to the same word of a bank in one cycle share the read. The grant travels back with the data at a fixed latency, so nothing already in flight depends on later arbitration. A window write takes its bank in a cycle with no probe on it, and the dispatcher's centre read in a cycle with neither a probe nor a write on it. An access that has waited ten cycles takes its bank in the next cycle ahead of every probe, and the probes it displaces lose arbitration and are re-issued. When the write and a centre read have both waited that long for one bank, the write goes first, so a write waits at most 10 cycles and a centre read at most 11. The bank-conflict count of a frame counts every probe request that loses arbitration, re-issued and displaced ones included.
 
 Engine boundary
 ~~~~~~~~~~~~~~~

@@ -7,13 +7,15 @@ const
   WORDS        : 3;     -- words a probe may read in each bank
   STEP         : 1;     -- pointer advance each cycle when it rotates by cycle
 
-  -- ROTATION 0 moves the priority pointer by STEP ports every cycle, as the
-  -- specification states. ROTATION 1 moves it by one port every turn.
+  -- ROTATION 1 moves the priority pointer by one port every turn, as the
+  -- design does. ROTATION 0 moves it by STEP ports every cycle, which can
+  -- starve a probe.
   ROTATION     : 1;
 
-  -- ACCESS_RULE 0 gives a window access its bank only in a cycle with no
-  -- probe on it, as the specification states. ACCESS_RULE 1 also gives it
-  -- the bank, ahead of every probe, once it has waited FORCE cycles.
+  -- ACCESS_RULE 1 gives a window access its bank in a cycle with no probe on
+  -- it, or ahead of every probe once it has waited FORCE cycles, as the
+  -- design does. ACCESS_RULE 0 keeps only the first rule, which can starve
+  -- the access.
   ACCESS_RULE  : 1;
   FORCE        : SLOTS;
   ACCESSES     : 0;     -- window accesses in one run

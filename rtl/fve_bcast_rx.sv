@@ -234,8 +234,24 @@ module fve_bcast_rx
   assign busy = incoming_valid || (fifo_count != 4'd0) || outstanding || partial || line_push || end_push;
 
   // CHECKS
+  // Checks start one cycle after the first reset has acted, since a random
+  // start state breaks them before it. Nothing else reads these two flags, so
+  // synthesis removes them.
+  logic reset_seen;
+  logic checking;
+
+  initial reset_seen = 1'b0;
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
   // A word beyond the credits would overwrite the oldest FIFO entry.
-  a_credit : assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     incoming_valid |-> fifo_count != 4'(BCAST_DEPTH));
 
 endmodule

@@ -283,7 +283,6 @@ module fve_dispatch
   logic [3:0]         dispatch_low;     // dispatch line mod 12
   logic [5:0]         word;
   logic [2:0]         pixel;
-  logic [2:0]         read_delay;
   logic               lanes_busy;
 
   // line constants
@@ -373,14 +372,12 @@ module fve_dispatch
       word           <= '0;
       pixel          <= '0;
       centre_valid   <= 1'b0;
-      read_delay     <= '0;
       pixel_push     <= 1'b0;
       marker_request <= 1'b0;
       marker_flush   <= 1'b0;
     end else begin
       centre_valid <= 1'b0;
       pixel_push   <= 1'b0;
-      read_delay   <= {read_delay[1:0], centre_valid};
       step         <= step + 3'd1;
 
       case (state)
@@ -416,14 +413,11 @@ module fve_dispatch
           state        <= READ_WAIT;
         end
 
+        // The crossbar holds the read until a bank takes it.
         READ_WAIT: begin
-          if (read_delay[2]) begin
-            if (centre_served) begin
-              state       <= DIVIDE;
-              divide_step <= '0;
-            end else begin
-              state <= READ;
-            end
+          if (centre_served) begin
+            state       <= DIVIDE;
+            divide_step <= '0;
           end
         end
 
@@ -691,17 +685,33 @@ module fve_dispatch
   assign busy = (state != IDLE) || (line_count != 6'd0) || (end_count != 3'd0) || pixel_push;
 
   // CHECKS
+  // Checks start one cycle after the first reset has acted, since a random
+  // start state breaks them before it. Nothing else reads these two flags, so
+  // synthesis removes them.
+  logic reset_seen;
+  logic checking;
+
+  initial reset_seen = 1'b0;
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
   // The lanes' room is read a cycle before the push lands, so two pushes
   // must never be adjacent.
-  a_line_room  : assert property (@(posedge clk) disable iff (!rst_n)
+  a_line_room  : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     line_push |-> line_count != 6'(LINE_QUEUE_DEPTH));
-  a_end_room   : assert property (@(posedge clk) disable iff (!rst_n)
+  a_end_room   : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     end_push |-> end_count != 3'(END_QUEUE_DEPTH));
-  a_push_apart : assert property (@(posedge clk) disable iff (!rst_n)
+  a_push_apart : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     pixel_push |=> !pixel_push);
   // The lanes sample their rings in phase 0 against their copy of the retire
   // line, which is a cycle late, so it may move only at the end of phase 5.
-  a_retire     : assert property (@(posedge clk) disable iff (!rst_n)
+  a_retire     : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     retire_line != $past(retire_line) |-> $past(phase) == 3'd5);
 
 endmodule

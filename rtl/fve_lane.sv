@@ -634,13 +634,29 @@ module fve_lane
              || (queue_count != 3'd0);
 
   // CHECKS
-  a_pixel_room : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start one cycle after the first reset has acted, since a random
+  // start state breaks them before it. Nothing else reads these two flags, so
+  // synthesis removes them.
+  logic reset_seen;
+  logic checking;
+
+  initial reset_seen = 1'b0;
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
+  a_pixel_room : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     pixel_push |-> queue_count != 3'(PIXEL_QUEUE_DEPTH));
-  a_vote_room  : assert property (@(posedge clk) disable iff (!rst_n)
+  a_vote_room  : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     vote_room <= 3'(VOTE_QUEUE_DEPTH));
   // The copy of the background is two cycles late, which is safe only while
   // loads wait for an idle engine.
-  a_copies     : assert property (@(posedge clk) disable iff (!rst_n)
+  a_copies     : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     busy |-> background_local == background);
 
 endmodule

@@ -83,6 +83,23 @@ module fve_leaf_tx
     end
   end
 
+  // CHECK ENABLE
+  // Checks start one cycle after the first reset has acted, since a random
+  // start state breaks them before it. Nothing else reads these two flags, so
+  // synthesis removes them.
+  logic reset_seen;
+  logic checking;
+
+  initial reset_seen = 1'b0;
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
   // VOTE QUEUES
   logic [LANES-1:0]        queue_pop;
   logic [LANES-1:0]        queue_filled;
@@ -130,7 +147,7 @@ module fve_leaf_tx
       end
     end
 
-    a_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    a_queue_room : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
       push |-> count != 3'(VOTE_QUEUE_DEPTH));
   end
 
@@ -273,7 +290,7 @@ module fve_leaf_tx
              || marker_pending || merged_valid || leaf_valid;
 
   // CHECKS
-  a_credits : assert property (@(posedge clk) disable iff (!rst_n)
+  a_credits : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
     credits <= 4'(LEAF_CREDITS));
 
 endmodule

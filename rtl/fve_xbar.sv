@@ -57,12 +57,19 @@ module fve_xbar
   end
 
   // ROTATING PRIORITY
-  // ahead[q][p] is set when port q precedes port p this cycle. It is decoded
-  // one cycle early so that arbitration only sees flops.
+  // The pointer moves one port a barrel turn. All barrels turn together from
+  // reset and lane k drives ports 2k and 2k + 1, so each slot finds the
+  // pointer one port further at each of its turns. Moving it every cycle
+  // skipped ports at four lanes and could starve a re-issued probe.
+  // ahead[q][p] is set when port q precedes port p. It is decoded a cycle
+  // early so that arbitration only sees flops.
+  logic [3:0]              turn_cycle;
+  logic                    turn_end;
   logic [POINTER_BITS-1:0] pointer;
   logic [POINTER_BITS-1:0] pointer_next;
   logic [PORTS-1:0]        ahead [PORTS];
 
+  assign turn_end     = (turn_cycle == 4'(SLOTS - 1));
   assign pointer_next = (pointer == POINTER_BITS'(PORTS - 1)) ? '0 : pointer + 1'b1;
 
   function automatic int rank(input int port, input int first);
@@ -71,17 +78,21 @@ module fve_xbar
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
+      turn_cycle <= '0;
+      pointer    <= '0;
       for (int q = 0; q < PORTS; q++) begin
         for (int p = 0; p < PORTS; p++) begin
           ahead[q][p] <= (q < p);
         end
       end
     end else begin
-      pointer <= pointer_next;
-      for (int q = 0; q < PORTS; q++) begin
-        for (int p = 0; p < PORTS; p++) begin
-          ahead[q][p] <= rank(q, int'(pointer_next)) < rank(p, int'(pointer_next));
+      turn_cycle <= turn_end ? 4'd0 : turn_cycle + 4'd1;
+      if (turn_end) begin
+        pointer <= pointer_next;
+        for (int q = 0; q < PORTS; q++) begin
+          for (int p = 0; p < PORTS; p++) begin
+            ahead[q][p] <= rank(q, int'(pointer_next)) < rank(p, int'(pointer_next));
+          end
         end
       end
     end
@@ -130,16 +141,75 @@ module fve_xbar
     end
   end
 
-  // A window write and a centre read take a bank only when no probe wants it.
+  // WINDOW ACCESSES
+  // The dispatcher posts a centre read for one cycle, and it is held here
+  // until its bank takes it. The window holds its write until the grant, and
+  // always drops it for a cycle before the next.
+  logic [BANKS-1:0] centre_wants;
+  logic [BANKS-1:0] centre_pending;
+  logic [3:0]       write_wait;       // cycles since the write was posted, up to 9
+  logic [3:0]       centre_wait;      // cycles since the centre read was posted, up to 9
+  logic [BANKS-1:0] write_forced;
+  logic [BANKS-1:0] centre_forced;
+  logic [BANKS-1:0] forced;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      centre_wants[b] = (centre_valid && (centre_bank == 4'(b))) || centre_pending[b];
+    end
+  end
+
+  assign forced = write_forced | centre_forced;
+
+  // An access that has waited a whole turn takes its bank in the next cycle
+  // ahead of every probe, since probes can hold a bank in every cycle. The
+  // probes it displaces lose and are re-issued. Each bank's flag is set from
+  // that bank's own grant, so it never waits for the other slices. A forced
+  // write goes before a forced centre read of the same bank, which then
+  // waits a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      centre_pending <= '0;
+      write_wait     <= '0;
+      centre_wait    <= '0;
+      write_forced   <= '0;
+      centre_forced  <= '0;
+    end else begin
+      if (!write_valid) begin
+        write_wait <= '0;
+      end else if (write_wait != 4'(SLOTS - 1)) begin
+        write_wait <= write_wait + 4'd1;
+      end
+
+      if (centre_valid) begin
+        centre_wait <= 4'd1;
+      end else if (centre_wait != 4'(SLOTS - 1)) begin
+        centre_wait <= centre_wait + 4'd1;
+      end
+
+      for (int b = 0; b < BANKS; b++) begin
+        centre_pending[b] <= centre_wants[b] && !centre_here[b];
+        write_forced[b]   <= write_valid && (write_bank == 4'(b)) && !write_here[b]
+                          && (write_wait == 4'(SLOTS - 1));
+        centre_forced[b]  <= centre_pending[b] && !centre_here[b]
+                          && (centre_wait == 4'(SLOTS - 1));
+      end
+    end
+  end
+
+  // Otherwise a write takes a bank only when no probe wants it, and a centre
+  // read only when neither a probe nor the write wants it.
   always_comb begin
     write_grant  = 1'b0;
     centre_grant = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      write_here[b] = write_valid && (write_bank == 4'(b)) && !probed[b];
+      write_here[b] = write_forced[b]
+                   || (write_valid && (write_bank == 4'(b)) && !probed[b] && !centre_forced[b]);
       write_grant   = write_grant || write_here[b];
     end
     for (int b = 0; b < BANKS; b++) begin
-      centre_here[b] = centre_valid && (centre_bank == 4'(b)) && !probed[b] && !write_here[b];
+      centre_here[b] = (centre_forced[b] && !write_forced[b])
+                    || (centre_wants[b] && !probed[b] && !write_here[b]);
       centre_grant   = centre_grant || centre_here[b];
     end
   end
@@ -148,7 +218,7 @@ module fve_xbar
     for (int b = 0; b < BANKS; b++) begin
       bank_ce[b] = probed[b] || write_here[b] || centre_here[b];
       bank_we[b] = write_here[b];
-      if (probed[b]) begin
+      if (probed[b] && !forced[b]) begin
         bank_address[b] = winner_address[b];
       end else if (write_here[b]) begin
         bank_address[b] = write_address;
@@ -179,7 +249,7 @@ module fve_xbar
     for (int p = 0; p < PORTS; p++) begin
       address_q[p] <= request_in[0][p].address;
       for (int b = 0; b < BANKS; b++) begin
-        bank_select[p][b] <= request[b][p];
+        bank_select[p][b] <= request[b][p] && !forced[b];
       end
     end
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -191,6 +261,8 @@ module fve_xbar
     end
   end
 
+  // A probe on a bank that a window access took has no bank select, so it
+  // is never served and its slot never loads the access's data.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic [7:0] shared;
@@ -200,7 +272,7 @@ module fve_xbar
           shared = shared | winner_address_q[b];
         end
       end
-      served[p] = requested_q[p] && (address_q[p] == shared);
+      served[p] = requested_q[p] && (bank_select[p] != '0) && (address_q[p] == shared);
     end
   end
 
@@ -313,5 +385,50 @@ module fve_xbar
       centre_word = centre_word | slice_centre_q[slice];
     end
   end
+
+  // CHECKS
+  // Checks start one cycle after the first reset has acted, since a random
+  // start state breaks them before it. The flags and the two ages below are
+  // read by nothing else, so synthesis removes them.
+  logic       reset_seen;
+  logic       checking;
+  logic [4:0] write_age;     // cycles the pending write has waited
+  logic [4:0] centre_age;    // cycles the pending centre read has waited
+
+  initial reset_seen = 1'b0;
+  initial checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !write_valid || write_grant) begin
+      write_age <= '0;
+    end else if (write_age != 5'd31) begin
+      write_age <= write_age + 5'd1;
+    end
+    if (!rst_n || (centre_wants == '0) || centre_grant) begin
+      centre_age <= '0;
+    end else if (centre_age != 5'd31) begin
+      centre_age <= centre_age + 5'd1;
+    end
+  end
+
+  // A write waits at most a turn. A centre read can wait one cycle more,
+  // behind a forced write of the same bank.
+  a_write_wait    : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
+    write_age <= 5'(SLOTS));
+  a_centre_wait   : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
+    centre_age <= 5'(SLOTS + 1));
+  a_centre_single : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
+    centre_valid |-> (centre_pending == '0));
+  a_centre_steady : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
+    (centre_pending != '0) |-> (centre_bank == $past(centre_bank)) && (centre_address == $past(centre_address)));
+  a_write_gap     : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
+    write_grant |=> !write_valid);
 
 endmodule
