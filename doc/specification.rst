@@ -220,3 +220,16 @@ Sizes
 -----
 
 Trial synthesis at LANES = 4 gives about 67,600 cells an engine (about 8,900 a lane) and about 52,900 at the top with the engines as black boxes. Of the accepted LANES values, 4 comes nearest to the 70,000 cells planned for an engine. With four engines the design holds about 323,000 cells before scan, clock tree and repair, and 88 SRAMs.
+
+Clocking
+--------
+
+``clk`` enters at the midpoint of the south edge. Our own script builds the H-tree from it: a trunk up the south arm to the root, a bar along the horizontal spine, and five taps, one beside each engine's clock pin and one for the spine. The script finds the engines, the keep-out and the vote banks by query, places its buffers in the spine and fixes them. The wires run on M6 and M7 under a non-default rule of 0.16 um width and 0.064 um spacing; the kit's width table has no legal width at double the minimum, so the next legal width is used.
+
+- The keep-out forces the west half of the bar around it. The vote banks block M6 and M7 over the east arm for the router too, so the script treats them as an obstacle in the same way, and the east half detours further than the west. The root therefore sits 6.9 um east of the centre, not west as first planned, and both halves are 193.7 um long in two spans each.
+- The spine tap sits in the north arm, on a branch as long as an engine branch and with the same number of repeaters, so wire and cell delay keep the same proportion at both corners. A tap's arrival is measured at the output of its tap buffer.
+- After routing, tap buffers are swapped between threshold voltages of equal footprint, on extracted parasitics, to bring the five arrivals together.
+- Each engine builds its own tree from its ``clk`` pin. The SRAM clock pins are taken off before the tree is built and each is put back on a leaf buffer of its own beside the pin, as a sibling of the nearest register leaf.
+- The top's own tree hangs below the spine tap. Its latency target is the engine's mean insertion delay at SS from the engine's timing view, reached with delay buffers next to the spine tap.
+
+Targets: taps within 15 ps of each other at SS and FF; at most 650 ps from ``clk`` to any flop or SRAM clock pin and 120 ps of skew, flat across both levels; port registers within 30 ps of their level's mean arrival. The flat clock check (``make check-clock``) measures the first three from the top's ``clk`` pin with both levels' netlists and parasitics.
