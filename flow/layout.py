@@ -169,3 +169,10 @@ def synchronizer_stages(flops, domain):
             first[inst.getName()] = followers[0] if len(followers) == 1 else None
     by_name = {inst.getName(): inst for inst in flops}
     return first, by_name
+
+
+def paired_stages(first):
+    """The first stages whose follower no other such flop claims: a synchronizer's two stages.
+    Handshake data sharing a follower (a held address into one register) is no synchronizer."""
+    claimed = [second for second in first.values() if second is not None]
+    return {name: second for name, second in first.items() if second is not None and claimed.count(second) == 1}

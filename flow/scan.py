@@ -5,7 +5,7 @@ import sys
 import odb
 
 from layout import (clock_source, plain_name, die_box, level_file, load, microns, natural_key, pin, save, setting,
-                    synchronizer_stages)
+                    synchronizer_stages, paired_stages)
 
 # Plain flops and their scan twins. Every SDFH has only QN and no asynchronous reset.
 SCAN_TWIN = {'DFFHQNx1': 'SDFHx1', 'DFFHQNx2': 'SDFHx2', 'DFFHQNx3': 'SDFHx3', 'DFFHQx4': 'SDFHx4'}
@@ -160,8 +160,7 @@ def stitch(block):
     # holds handshake data: it may sit anywhere in a chain but at its end.
     first, by_name = synchronizer_stages(flops, domain)
     foreign = set(first)
-    claimed = [second for second in first.values() if second is not None]
-    first = {name: second for name, second in first.items() if second is not None and claimed.count(second) == 1}
+    first = paired_stages(first)
     seconds = set(first.values())
     units = []
     for inst in flops:

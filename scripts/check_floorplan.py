@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'
 import odb  # noqa: E402
 
 from layout import (clock_source, die_box, fanin_flops, flop_data_net, is_flop, is_macro, load, matches,  # noqa: E402
-                    natural_key, pin, plain_name, synchronizer_stages)
+                    natural_key, pin, plain_name, synchronizer_stages, paired_stages)
 
 # TARGETS
 ENGINE = {
@@ -359,7 +359,8 @@ def check_scan(block, targets):
     domain = {plain_name(i): clock_source(pin(i, 'CLK')) for i in flops}
     named = {plain_name(i): i for i in flops}
     first, _ = synchronizer_stages(flops, {i.getName(): domain[plain_name(i)] for i in flops})
-    first = {k.replace('\\', ''): (v.replace('\\', '') if v else None) for k, v in first.items()}
+    foreign = {k.replace('\\', '') for k in first}
+    first = {k.replace('\\', ''): v.replace('\\', '') for k, v in paired_stages(first).items()}
     scan_flops = {plain_name(i) for i in flops if i.getMaster().getName().startswith('SDF')}
     exclude = os.environ.get('SCAN_EXCLUDE_PATTERN', '$^')
     excluded = {plain_name(i) for i in flops if re.search(exclude, plain_name(i))}
@@ -403,7 +404,7 @@ def check_scan(block, targets):
         clocks = {domain[n] for n in order}
         index = {n: k for k, n in enumerate(order)}
         split = [n for n in order if n in first and first[n] and index.get(first[n]) != index[n] + 1]
-        last_foreign = order[-1] in first
+        last_foreign = order[-1] in foreign
         problems = []
         if not ends:
             problems.append(f'does not end at scan_out[{bit}]')
