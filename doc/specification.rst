@@ -142,9 +142,9 @@ Engine boundary
 Vote path
 ---------
 
-`fve_leaf_tx` sends an engine's votes of a frame in any order, then its end-of-frame marker. `fve_leaf_merge` registers each record on arrival together with its joint's full flag and smallest kept key, and in the next cycle drops a vote only when its joint holds 64 votes and its key is not larger than that smallest key. Such a vote could never enter, so the filter changes no result. The filter's copy of a smallest key may be a few cycles old; within a frame it can only rise, so a stale copy drops nothing that would have entered. Passing votes go to one queue for each vote bank, served round-robin over the engines in the way of the framed round-robin multiplexer (ASTRON dp_mux, "Purpose" and "Description", mode 0). An engine's marker stops its FIFO until all four engines have delivered theirs.
+`fve_leaf_tx` sends an engine's votes of a frame in any order, then its end-of-frame marker. `fve_leaf_merge` registers each record on arrival together with its joint's full flag and smallest kept key, compares in the next cycle, in registered parts, and in the cycle after that drops a vote only when its joint holds 64 votes and its key is not larger than that smallest key. Such a vote could never enter, so the filter changes no result. The filter's copy of a smallest key may be a few cycles old; within a frame it can only rise, so a stale copy drops nothing that would have entered. Passing votes go to one queue for each vote bank, served round-robin over the engines in the way of the framed round-robin multiplexer (ASTRON dp_mux, "Purpose" and "Description", mode 0). An engine's marker stops its FIFO until all four engines have delivered theirs.
 
-Joint j's 64 slots lie in bank j mod 4 of the filling half, at addresses 64 x (j div 4) to 64 x (j div 4) + 63. Per joint and half the aggregator keeps a count; for the filling half it also keeps the joint's smallest key and a tournament of six levels over the 64 slots, each node holding the slot of the smallest key below it (120 bits of flops a joint). While a joint fills, each vote is written to the next slot and the tournament is built as it goes. A replacement writes the new vote into the smallest key's slot and reads the smallest record of the sibling subtree at each level, seven bank cycles in all. The next vote of the same joint is decided nine cycles after a replacement, and a vote of another joint in the same bank seven cycles after it.
+Joint j's 64 slots lie in bank j mod 4 of the filling half, at addresses 64 x (j div 4) to 64 x (j div 4) + 63. Per joint and half the aggregator keeps a count; for the filling half it also keeps the joint's smallest key and a tournament of six levels over the 64 slots, each node holding the slot of the smallest key below it (120 bits of flops a joint). While a joint fills, each vote is written to the next slot and the tournament is built as it goes. A replacement writes the new vote into the smallest key's slot and reads the smallest record of the sibling subtree at each level, seven bank cycles in all. The next vote of the same joint is decided ten cycles after a replacement, and a vote of another joint in the same bank seven cycles after it.
 
 At the fourth marker the aggregator waits until every bank queue and update is finished, and then swaps the halves with their counts, and clears the filter's smallest keys and full flags before any engine FIFO restarts. The swap also waits while mean-shift still reads the other half. The new filling half's counts start at 0, so nothing of an older frame or from power-up is ever read. When any of the four markers has its flush bit set, the filling half is discarded instead: its counts are cleared and no pose is sent.
 
@@ -158,7 +158,7 @@ Frames, run, flush and loads
 - A line whose beat count differs from FRAME_WIDTH / 4, or a frame whose line count differs from FRAME_HEIGHT, sets STATUS.geometry_error. Beats past the 128th of a line are dropped. A line that ends on the first beat of a word sends the word with its upper four depths 0. The frame is still processed, with probes into missing words reading undefined depths.
 - A write of 1 to CONTROL.flush ends the frame in progress, if any, as discarded: the ingest sends a flush word, the engines drop the frame's pixels that are not yet released, finish those in flight and send a marker with the flush bit, and the top discards the frame's votes and sends no pose. Later beats of that frame, up to a new ``depth_sof``, are dropped.
 - A first beat of a frame inside a frame is ignored and sets STATUS.geometry_error. A last beat of a frame without the last-beat-of-line flag also ends the line. Frames longer than 511 lines keep line number 511 for the rest. A flush outside a frame has no effect. After a flush, beats up to the next first beat of a frame are dropped and set STATUS.geometry_error.
-- PIXELS counts four pixels for every accepted beat, in a frame or not. CONFLICTS adds the four markers' counts once per frame end. All five counters saturate at 2^32 - 1.
+- PIXELS counts four pixels for every accepted beat, in a frame or not. CONFLICTS adds the four markers' counts once per frame end, over two cycles; an APB write in either cycle wins and drops that frame's count. All five counters saturate at 2^32 - 1.
 - DEPTH_MIN, DEPTH_MAX and FRAME_HEIGHT take effect at once. The mean-shift settings are taken when a frame's mean-shift starts.
 - The swap of the vote halves waits until mean-shift has handed all 16 beats of the previous pose to the pose output.
 - A load (a write of LOAD_DATA or of an engine configuration register) is taken only while run is clear, no frame is in progress, and every unit is idle: every engine's ``status_idle``, empty leaf FIFOs and vote queues, mean-shift and pose output idle. Otherwise it is refused (see the interface note). STATUS.idle is set only after the units have been idle for eight consecutive cycles, because the idle signals of the engines and of the top pass through different numbers of registers.
@@ -219,7 +219,7 @@ Power grid. The engine has M1 and M2 rails at 0.54 um, M3 straps 0.018 um wide e
 Sizes
 -----
 
-Trial synthesis at LANES = 4 gives about 67,600 cells an engine (about 8,900 a lane) and about 52,900 at the top with the engines as black boxes. Of the accepted LANES values, 4 comes nearest to the 70,000 cells planned for an engine. With four engines the design holds about 323,000 cells before scan, clock tree and repair, and 88 SRAMs.
+Trial synthesis at LANES = 4 gives about 67,600 cells an engine (about 8,900 a lane) and about 54,800 at the top with the engines as black boxes. Of the accepted LANES values, 4 comes nearest to the 70,000 cells planned for an engine. With four engines the design holds about 323,000 cells before scan, clock tree and repair, and 88 SRAMs.
 
 Clocking
 --------

@@ -46,9 +46,10 @@ module fve_leaf_merge (
   end
 
   // FILTER STATE
-  // The joint's full flag and smallest kept key are looked up here and
-  // compared in the next cycle. A lookup in the cycle of the swap is cleared,
-  // like the state it copies.
+  // The joint's full flag and smallest kept key are looked up here, compared
+  // in the next cycle and the vote is decided in the cycle after. A full flag
+  // that is still in either stage when the halves swap is cleared, like the
+  // state it copies.
   logic [3:0]  in_valid;
   logic [63:0] in_data [4];
   logic [3:0]  in_full;
@@ -70,29 +71,71 @@ module fve_leaf_merge (
     end
   end
 
-  // FILTER
-  // A vote is dropped on arrival when its joint holds 64 votes and its key is
-  // not above the joint's smallest kept key, so it could never enter. Keys
-  // compare as unsigned numbers once the sign bits of X, Y and Z are flipped.
-  // Votes that arrive behind a marker still held here belong to a later frame
-  // and always pass.
-  logic [3:0]  markers [4];                // markers stored and not yet taken
+  // KEY COMPARE
+  // Keys compare as unsigned numbers once the sign bits of X, Y and Z are
+  // flipped. The key is compared in four parts, which are joined in the next
+  // cycle, so that no long compare reaches the FIFO counts. Part 3 is bits
+  // 58:45, part 0 bits 14:0.
+  function automatic logic [58:0] record_key(input logic [63:5] record);
+    return {record[15:5], !record[31], record[30:16], !record[47], record[46:32], !record[63], record[62:48]};
+  endfunction
+
   logic [58:0] in_key [4];
+  logic [3:0]  check_valid;
+  logic [63:0] check_data [4];
+  logic [3:0]  check_full;
+  logic [3:0]  check_above [4];
+  logic [3:1]  check_equal [4];
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      in_key[engine] = record_key(in_data[engine][63:5]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 4'd0;
+    end else begin
+      check_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      check_data[engine]     <= in_data[engine];
+      check_full[engine]     <= in_full[engine] && !frame_end_accept;
+      check_above[engine][3] <= in_key[engine][58:45] > in_min_key[engine][58:45];
+      check_equal[engine][3] <= in_key[engine][58:45] == in_min_key[engine][58:45];
+      check_above[engine][2] <= in_key[engine][44:30] > in_min_key[engine][44:30];
+      check_equal[engine][2] <= in_key[engine][44:30] == in_min_key[engine][44:30];
+      check_above[engine][1] <= in_key[engine][29:15] > in_min_key[engine][29:15];
+      check_equal[engine][1] <= in_key[engine][29:15] == in_min_key[engine][29:15];
+      check_above[engine][0] <= in_key[engine][14:0] > in_min_key[engine][14:0];
+    end
+  end
+
+  // FILTER
+  // A vote is dropped when its joint holds 64 votes and its key is not above
+  // the joint's smallest kept key, so it could never enter. Votes that arrive
+  // behind a marker still held here belong to a later frame and always pass.
+  logic [3:0]  markers [4];                // markers stored and not yet taken
+  logic [3:0]  key_above;
   logic [3:0]  drop;
   logic [3:0]  write;
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
-      in_key[engine] = {in_data[engine][15:5], !in_data[engine][31], in_data[engine][30:16], !in_data[engine][47], in_data[engine][46:32], !in_data[engine][63], in_data[engine][62:48]};
-      drop[engine]   = in_valid[engine] && !in_data[engine][0] && (markers[engine] == 4'd0) && in_full[engine] && (in_key[engine] <= in_min_key[engine]);
-      write[engine]  = in_valid[engine] && !drop[engine];
+      key_above[engine] = check_above[engine][3] || (check_equal[engine][3] && (check_above[engine][2] || (check_equal[engine][2] && (check_above[engine][1] || (check_equal[engine][1] && check_above[engine][0])))));
+      drop[engine]      = check_valid[engine] && !check_data[engine][0] && (markers[engine] == 4'd0) && check_full[engine] && !key_above[engine];
+      write[engine]     = check_valid[engine] && !drop[engine];
     end
   end
 
   // ENGINE FIFOS
-  // Seven stored records and a head register. A record may be written into
-  // the slot at the write pointer before the filter has decided, because with
-  // the credits that slot is always free; only the pointer waits for the filter.
+  // Seven stored records and a head register. A record is written into the
+  // slot at the write pointer whether or not it is dropped, because with the
+  // credits that slot is always free; only the pointer follows the filter.
   logic [63:0] store [4][STORE_DEPTH];
   logic [2:0]  store_wptr [4];
   logic [2:0]  store_rptr [4];
@@ -128,8 +171,8 @@ module fve_leaf_merge (
       head_valid  <= 4'd0;
       leaf_credit <= 4'd0;
     end else begin
-      // The filter and the bank grants decide late in the cycle, so they
-      // only select among counts formed from the registers.
+      // The bank grants decide late in the cycle, so they only select among
+      // counts formed from the registers.
       for (int engine = 0; engine < 4; engine++) begin
         leaf_credit[engine] <= (owed[engine] != 4'd0) || drop[engine] || head_pop[engine];
         case ({drop[engine], head_pop[engine]})
@@ -153,7 +196,7 @@ module fve_leaf_merge (
         end else if (head_pop[engine]) begin
           head_valid[engine] <= 1'b0;
         end
-        case ({write[engine] && in_data[engine][0], frame_end_accept})
+        case ({write[engine] && check_data[engine][0], frame_end_accept})
           2'b10:   markers[engine] <= markers[engine] + 4'd1;
           2'b01:   markers[engine] <= markers[engine] - 4'd1;
           default: markers[engine] <= markers[engine];
@@ -165,8 +208,8 @@ module fve_leaf_merge (
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < 4; engine++) begin
       for (int slot = 0; slot < STORE_DEPTH; slot++) begin
-        if (in_valid[engine] && (store_wptr[engine] == 3'(slot))) begin
-          store[engine][slot] <= in_data[engine];
+        if (check_valid[engine] && (store_wptr[engine] == 3'(slot))) begin
+          store[engine][slot] <= check_data[engine];
         end
       end
       if (head_load[engine]) begin
@@ -286,40 +329,54 @@ module fve_leaf_merge (
   assign queues_empty = (queue_count[0] == 2'd0) && (queue_count[1] == 2'd0) && (queue_count[2] == 2'd0) && (queue_count[3] == 2'd0);
 
   // FRAME END
-  // The four conflict counts are added in two steps while the markers wait,
-  // and go out as one saturated sum, which the saturating counter behind it
-  // treats the same as four separate additions.
+  // The four conflict counts are added in halves of 16 bits over three cycles
+  // while the markers wait at the heads, and go out as one saturated sum,
+  // which the saturating counter behind it treats the same as four separate
+  // additions.
   logic        all_markers;
-  logic        sums_ready;
-  logic [32:0] pair_sum [2];
-  logic [33:0] conflict_sum;
+  logic [1:0]  sum_wait;
+  logic [16:0] pair_low [2];
+  logic [16:0] pair_high [2];
+  logic [17:0] total_low;
+  logic [17:0] total_high;
+  logic [17:0] total_upper;
+  logic [31:0] conflict_total;
 
   assign all_markers      = head_marker == 4'hF;
-  assign frame_end_valid  = all_markers && sums_ready;
+  assign frame_end_valid  = all_markers && (sum_wait == 2'd3);
   assign frame_end_flush  = head[0][1] || head[1][1] || head[2][1] || head[3][1];
   assign frame_end_accept = frame_end_valid && frame_end_ready;
-  assign conflict_sum     = {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
+  assign total_upper      = total_high + {16'd0, total_low[17:16]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sums_ready          <= 1'b0;
+      sum_wait            <= 2'd0;
       conflicts_add_valid <= 1'b0;
       conflicts_add       <= 32'd0;
     end else begin
-      sums_ready          <= all_markers && !frame_end_accept;
+      if (!all_markers || frame_end_accept) begin
+        sum_wait <= 2'd0;
+      end else if (sum_wait != 2'd3) begin
+        sum_wait <= sum_wait + 2'd1;
+      end
       conflicts_add_valid <= frame_end_accept;
       if (frame_end_accept) begin
-        conflicts_add <= (conflict_sum[33:32] != 2'd0) ? 32'hFFFF_FFFF : conflict_sum[31:0];
+        conflicts_add <= conflict_total;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_sum[0] <= {1'b0, head[0][47:16]} + {1'b0, head[1][47:16]};
-    pair_sum[1] <= {1'b0, head[2][47:16]} + {1'b0, head[3][47:16]};
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_low[pair]  <= {1'b0, head[2*pair][31:16]} + {1'b0, head[2*pair+1][31:16]};
+      pair_high[pair] <= {1'b0, head[2*pair][47:32]} + {1'b0, head[2*pair+1][47:32]};
+    end
+    total_low      <= {1'b0, pair_low[0]} + {1'b0, pair_low[1]};
+    total_high     <= {1'b0, pair_high[0]} + {1'b0, pair_high[1]};
+    conflict_total <= (total_upper[17:16] != 2'd0) ? 32'hFFFF_FFFF : {total_upper[15:0], total_low[15:0]};
   end
 
-  assign merge_idle = (leaf_valid == 4'd0) && (port_valid == 4'd0) && (in_valid == 4'd0) && (head_valid == 4'd0) && queues_empty && !conflicts_add_valid
+  assign merge_idle = (leaf_valid == 4'd0) && (port_valid == 4'd0) && (in_valid == 4'd0) && (check_valid == 4'd0) && (head_valid == 4'd0) && queues_empty && !conflicts_add_valid
                       && (store_count[0] == 3'd0) && (store_count[1] == 3'd0) && (store_count[2] == 3'd0) && (store_count[3] == 3'd0);
 
   // ASSERTIONS
@@ -339,9 +396,15 @@ module fve_leaf_merge (
     checking <= reset_seen;
   end
 
+  // A dropped vote could not enter against the state that the aggregator
+  // holds now, whatever copy the filter used.
   for (genvar engine = 0; engine < 4; engine++) begin : check_engine
-    a_store_room : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) in_valid[engine] |-> (store_count[engine] != 3'(STORE_DEPTH)) || head_load[engine]);
+    a_drop_safe : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) drop[engine] |-> joint_full[check_data[engine][4:1]] && (record_key(check_data[engine][63:5]) <= joint_min_key[59*check_data[engine][4:1] +: 59]));
+    a_store_room : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) check_valid[engine] |-> (store_count[engine] != 3'(STORE_DEPTH)) || head_load[engine]);
   end
+
+  // The conflict counter adds a frame's count over two cycles.
+  a_frame_end_apart : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) conflicts_add_valid |=> !conflicts_add_valid);
 
   for (genvar bank = 0; bank < 4; bank++) begin : check_bank
     a_queue_room : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push[bank] |-> queue_count[bank] != 2'(QUEUE_DEPTH));

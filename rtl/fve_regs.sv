@@ -378,6 +378,30 @@ module fve_regs (
 
   assign replacement_sum = {2'd0, replacement_q[0]} + {2'd0, replacement_q[1]} + {2'd0, replacement_q[2]} + {2'd0, replacement_q[3]};
 
+  // A frame's conflict count is added in two halves over two cycles, because
+  // the 32-bit carry and the saturation do not fit one cycle. A write to
+  // CONFLICTS in either cycle wins and drops the count. Frame ends come at
+  // least three cycles apart, so the counter is still before the second half.
+  logic        conflicts_upper_valid;
+  logic [16:0] conflicts_lower_sum;
+  logic [15:0] conflicts_upper_add;
+  logic [16:0] conflicts_upper_sum;
+
+  assign conflicts_upper_sum = {1'b0, conflicts[31:16]} + {1'b0, conflicts_upper_add} + {16'd0, conflicts_lower_sum[16]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      conflicts_upper_valid <= 1'b0;
+    end else begin
+      conflicts_upper_valid <= conflicts_valid_q && !(write_plain && (access_addr == ADDR_CONFLICTS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    conflicts_lower_sum <= {1'b0, conflicts[15:0]} + {1'b0, conflicts_q[15:0]};
+    conflicts_upper_add <= conflicts_q[31:16];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycles       <= 32'd0;
@@ -400,8 +424,8 @@ module fve_regs (
 
       if (write_plain && (access_addr == ADDR_CONFLICTS)) begin
         conflicts <= 32'd0;
-      end else if (conflicts_valid_q) begin
-        conflicts <= saturating_add(conflicts, conflicts_q);
+      end else if (conflicts_upper_valid) begin
+        conflicts <= conflicts_upper_sum[16] ? 32'hFFFF_FFFF : {conflicts_upper_sum[15:0], conflicts_lower_sum[15:0]};
       end
 
       if (write_plain && (access_addr == ADDR_POSES)) begin

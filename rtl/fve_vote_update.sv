@@ -46,29 +46,63 @@ module fve_vote_update (
   logic [1:0][4:0]  level5 [4];
   logic [3:0]       joint_busy;            // a walk of the joint is still folding
 
-  // VOTE REGISTER
+  // VOTE STAGES
+  // A vote waits in q_* until the decision register v_* is free. Its key is
+  // compared in four parts with its joint's smallest key while it moves into
+  // v_*, and again every cycle that it stays there, and the parts are joined
+  // at the decision. A root write makes the flags of that joint one cycle
+  // old, so the decision waits a cycle after it.
+  logic        q_valid;
+  logic [1:0]  q_joint;
+  logic [58:0] q_key;
   logic        v_valid;
   logic [1:0]  v_joint;
   logic [58:0] v_key;
   logic        walking;
   logic        decide;
+  logic        v_load;
+  logic [1:0]  compare_joint;
+  logic [58:0] compare_key;
+  logic [58:0] compare_min;
+  logic [3:0]  part_above;                 // key part 3 is bits 58:45
+  logic [3:1]  part_equal;
+  logic [3:0]  root_written;               // root of the joint written in the last cycle
 
-  assign decide     = v_valid && !walking && !joint_busy[v_joint];
-  assign vote_ready = !walking && (!v_valid || !joint_busy[v_joint]);
+  assign decide        = v_valid && !walking && !joint_busy[v_joint] && !root_written[v_joint];
+  assign v_load        = q_valid && (!v_valid || decide);
+  assign vote_ready    = !q_valid || v_load;
+  assign compare_joint = v_load ? q_joint : v_joint;
+  assign compare_key   = v_load ? q_key : v_key;
+  assign compare_min   = min_key[compare_joint];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      q_valid <= 1'b0;
       v_valid <= 1'b0;
-    end else if (vote_ready) begin
-      v_valid <= vote_valid;
+    end else begin
+      if (vote_ready) begin
+        q_valid <= vote_valid;
+      end
+      v_valid <= v_load || (v_valid && !decide);
     end
   end
 
   always_ff @(posedge clk) begin
     if (vote_ready && vote_valid) begin
-      v_joint <= vote_data[60:59];
-      v_key   <= vote_data[58:0] ^ SIGN_FLIP;
+      q_joint <= vote_data[60:59];
+      q_key   <= vote_data[58:0] ^ SIGN_FLIP;
     end
+    if (v_load) begin
+      v_joint <= q_joint;
+      v_key   <= q_key;
+    end
+    part_above[3] <= compare_key[58:45] > compare_min[58:45];
+    part_equal[3] <= compare_key[58:45] == compare_min[58:45];
+    part_above[2] <= compare_key[44:30] > compare_min[44:30];
+    part_equal[2] <= compare_key[44:30] == compare_min[44:30];
+    part_above[1] <= compare_key[29:15] > compare_min[29:15];
+    part_equal[1] <= compare_key[29:15] == compare_min[29:15];
+    part_above[0] <= compare_key[14:0] > compare_min[14:0];
   end
 
   // DECISION
@@ -77,14 +111,17 @@ module fve_vote_update (
   logic [6:0] d_count;
   logic [5:0] d_slot;
   logic [2:0] d_levels;
+  logic       key_above;
   logic       fill;
   logic       replace;
+
+  assign key_above = part_above[3] || (part_equal[3] && (part_above[2] || (part_equal[2] && (part_above[1] || (part_equal[1] && part_above[0])))));
 
   assign d_count  = count[v_joint];
   assign d_slot   = d_count[6] ? min_slot[v_joint] : d_count[5:0];
   assign d_levels = d_count[6] ? 3'd6 : trailing_ones(d_count[5:0]);
   assign fill     = decide && !d_count[6];
-  assign replace  = decide && d_count[6] && (v_key > min_key[v_joint]);
+  assign replace  = decide && d_count[6] && key_above;
 
   // WALK
   // A walk reads, from level 1 up, the smallest record of the sibling subtree
@@ -243,9 +280,13 @@ module fve_vote_update (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      node_valid <= 1'b0;
+      node_valid   <= 1'b0;
+      root_written <= 4'd0;
     end else begin
       node_valid <= read_valid[1] && (read_level[1] != 3'd6);
+      for (int joint = 0; joint < 4; joint++) begin
+        root_written[joint] <= read_valid[1] && (read_level[1] == 3'd6) && (read_joint[1] == 2'(joint));
+      end
     end
   end
 
@@ -304,7 +345,7 @@ module fve_vote_update (
     end
   end
 
-  assign update_idle = !v_valid && !walking && !sram_ce && (joint_busy == 4'd0) && !node_valid;
+  assign update_idle = !q_valid && !v_valid && !walking && !sram_ce && (joint_busy == 4'd0) && !node_valid;
 
   // ASSERTIONS
   // Checks start one cycle after the first reset has acted, since a random
@@ -325,6 +366,7 @@ module fve_vote_update (
 
   a_clear_when_idle : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) clear |-> update_idle);
   a_full_known : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) decide && d_count[6] |-> min_valid[v_joint]);
+  a_compare_fresh : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) decide && d_count[6] |-> key_above == (v_key > min_key[v_joint]));
   a_one_fold : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) read_valid[0] && read_first[0] |-> !read_valid[1]);
 
 endmodule
