@@ -126,6 +126,16 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - none
      - 9,743
      - this table
+   * - top-timing-3
+     - top
+     - placement
+     - d459bff
+     - +24.35
+     - 0
+     - n/a
+     - n/a
+     - 8,284
+     - ``top_timing.rst``
 
 Notes on the rows:
 
@@ -133,4 +143,5 @@ Notes on the rows:
 - place-3 is the placement of CI at commit d01fd59, which did not repair timing yet. Its worst path was a scan chain's end, ten inverters away from its ``scan_out`` pin.
 - place-4 repairs setup at placement with ``scan_en`` held at 0 and ends each chain beside its pins (commit 1c27777). The engine meets 714 ps at placement with 16 ps to spare. The top's worst path was the leaf merge's 59-bit key compare into its FIFO count in one cycle, with no timing view of the engines yet.
 - place-5 and route-5 are one run of the whole flow of commit 3cf4964, with the top reading the routed engine's views. Setup repair at the clock tree and after global routing holds ``scan_en`` at 0, and hold repair leaves it free. The engine loses 66 ps from placement to routing, mostly in the crossbar's return and the lanes' offset arithmetic. Its hold miss at FF is on broadcast inputs against their -45 ps minimum input delay. The flat clock check passed with the taps within 2.7 ps at SS, an insertion delay of 546.7 ps and a skew of 73.7 ps. SLVT is 8.4% of the engine's cells and 17.3% of the top's, and hold buffers 5.12% and 0.61% of cell area.
+- top-timing-3 is the last of three iterations on the top's RTL that cut every ripple compare and adder of synthesis below about sixteen cells a cycle, with the routed engine's views read at placement.
 - Rows marked RTL 295d615 used netlists synthesized from that commit, whose RTL equals that of 97eedb6 for the engine and 6b26fee for the top.
