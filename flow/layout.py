@@ -168,6 +168,13 @@ def synchronizer_stages(flops, domain):
             followers = [name for name in fanout_flops(inst) if domain.get(name) == own and name != inst.getName()]
             first[inst.getName()] = followers[0] if len(followers) == 1 else None
     by_name = {inst.getName(): inst for inst in flops}
+    # The synchronizer wrapper's stages are also known by name, since buffers and repair
+    # between the two stages can hide the structure at one step and not at another.
+    for name in by_name:
+        if re.search(r'_sync\.stage1\b', name):
+            second = name.replace('stage1', 'sync_out')
+            if second in by_name and domain.get(second) == domain.get(name):
+                first[name] = second
     return first, by_name
 
 
