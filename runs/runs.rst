@@ -136,6 +136,26 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - n/a
      - 8,284
      - ``top_timing.rst``
+   * - ci-1
+     - engine
+     - detailed routing
+     - d5ca272
+     - +1.63 placed; -68.97 SS, +114.79 FF routed
+     - -1,468
+     - +29.17 SS, -0.72 FF
+     - none
+     - n/a
+     - this table
+   * - ci-1
+     - top
+     - detailed routing
+     - d5ca272
+     - +31.76 placed; +18.45 SS, +181.38 FF routed
+     - 0
+     - +23.68 SS, +1.53 FF
+     - none
+     - n/a
+     - this table
 
 Notes on the rows:
 
@@ -144,4 +164,5 @@ Notes on the rows:
 - place-4 repairs setup at placement with ``scan_en`` held at 0 and ends each chain beside its pins (commit 1c27777). The engine meets 714 ps at placement with 16 ps to spare. The top's worst path was the leaf merge's 59-bit key compare into its FIFO count in one cycle, with no timing view of the engines yet.
 - place-5 and route-5 are one run of the whole flow of commit 3cf4964, with the top reading the routed engine's views. Setup repair at the clock tree and after global routing holds ``scan_en`` at 0, and hold repair leaves it free. The engine loses 66 ps from placement to routing, mostly in the crossbar's return and the lanes' offset arithmetic. Its hold miss at FF is on broadcast inputs against their -45 ps minimum input delay. The flat clock check passed with the taps within 2.7 ps at SS, an insertion delay of 546.7 ps and a skew of 73.7 ps. SLVT is 8.4% of the engine's cells and 17.3% of the top's, and hold buffers 5.12% and 0.61% of cell area.
 - top-timing-3 is the last of three iterations on the top's RTL that cut every ripple compare and adder of synthesis below about sixteen cells a cycle, with the routed engine's views read at placement.
+- ci-1 is the CI build of commit d5ca272. Its top placement failed the floorplan check, because the stitcher had not seen a synchronizer's two stages as a pair; after commit cf25ef1 the top was placed and routed again in that build, and every gate, check and equivalence of CI then passed. The flat clock check gave taps within 2.1 ps at SS and 3.4 ps at FF, an insertion delay of 542.6 ps and a skew of 56.1 ps. The top meets setup and hold after routing; the engine misses setup at SS by 68.97 ps and hold at FF by 0.72 ps. SLVT is 9.5% and 17.9% of cells, hold buffers 5.03% and 0.40% of cell area, and the engine starts at 62.0% utilization.
 - Rows marked RTL 295d615 used netlists synthesized from that commit, whose RTL equals that of 97eedb6 for the engine and 6b26fee for the top.
