@@ -11,6 +11,16 @@ STA         ?= sta
 
 NUM_THREADS ?= 8
 
+# INSTALLED TOOLS
+# CI stops at once when one of them is missing.
+TOOL_PROGRAMS := gatesyn laypnr poppy eqcheck openroad klayout sta signoff verilator
+
+.PHONY: tools-present
+tools-present:
+	@for program in $(TOOL_PROGRAMS); do \
+	  command -v $$program > /dev/null || { echo "error: $$program is not installed"; exit 1; }; \
+	done
+
 # SYNTHESIS
 # $(call synthesize,LEVEL) writes build/LEVEL/synth.v, its reports and the
 # stages that guide the equivalence check. The top reads the engine's slow
