@@ -55,7 +55,10 @@ detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -bottom_routing_laye
 write_db $level/5_3_detail_route.odb
 
 # FILLERS
+# The supply rules are not kept in the database, so they are given again for the fillers.
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 write_db $level/final.odb
