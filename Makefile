@@ -90,7 +90,7 @@ mutants-top:
 mutants: mutants-engine mutants-top
 
 # OWN CHECKS IN CI
-gates: flow-gate-bad gate-place-engine gate-place-top gate-route-engine gate-route-top
+gates: flow-gate-bad gate-place-engine gate-place-top gate-route-engine gate-route-top flat-timing flat-timing-bad
 
 checks-ci: checks-bad scan-engine scan-top xcheck-engine xcheck-top
 

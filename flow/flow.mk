@@ -245,3 +245,6 @@ picture-engine: $(ENGINE_DIR)/place.def
 picture-top: $(TOP_DIR)/place.def
 	$(call level_env,fve_top) DEF_FILE=$< PNG_FILE=$(TOP_DIR)/place.png PICTURE_RESOLUTION=0.25 && \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) $(FLOW_DIR)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+# FLAT TIMING
+include $(FLOW_DIR)/flat.mk

@@ -156,6 +156,16 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - none
      - n/a
      - this table
+   * - flat-1
+     - both, flat
+     - flat timing
+     - d5ca272
+     - -41.01 SS, +173.22 FF (functional)
+     - -382
+     - +28.19 SS, +8.89 FF
+     - n/a
+     - n/a
+     - this table
 
 Notes on the rows:
 
@@ -165,4 +175,5 @@ Notes on the rows:
 - place-5 and route-5 are one run of the whole flow of commit 3cf4964, with the top reading the routed engine's views. Setup repair at the clock tree and after global routing holds ``scan_en`` at 0, and hold repair leaves it free. The engine loses 66 ps from placement to routing, mostly in the crossbar's return and the lanes' offset arithmetic. Its hold miss at FF is on broadcast inputs against their -45 ps minimum input delay. The flat clock check passed with the taps within 2.7 ps at SS, an insertion delay of 546.7 ps and a skew of 73.7 ps. SLVT is 8.4% of the engine's cells and 17.3% of the top's, and hold buffers 5.12% and 0.61% of cell area.
 - top-timing-3 is the last of three iterations on the top's RTL that cut every ripple compare and adder of synthesis below about sixteen cells a cycle, with the routed engine's views read at placement.
 - ci-1 is the CI build of commit d5ca272. Its top placement failed the floorplan check, because the stitcher had not seen a synchronizer's two stages as a pair; after commit cf25ef1 the top was placed and routed again in that build, and every gate, check and equivalence of CI then passed. The flat clock check gave taps within 2.1 ps at SS and 3.4 ps at FF, an insertion delay of 542.6 ps and a skew of 56.1 ps. The top meets setup and hold after routing; the engine misses setup at SS by 68.97 ps and hold at FF by 0.72 ps. SLVT is 9.5% and 17.9% of cells, hold buffers 5.03% and 0.40% of cell area, and the engine starts at 62.0% utilization.
+- flat-1 is ``make flat-timing`` on a copy of ci-1's routed levels (their route summaries and flat clock check give ci-1's figures), with the flow's extraction of each level, at SS and FF in functional and shift mode. Its setup miss lies inside each engine copy, from the crossbar's request register into window bank 2's address. The engine timed alone with its functional constraints, one corner a session, gives the same -41.01 ps between registers at SS and the same +8.89 ps of hold at FF, so the flat copies add nothing inside. Alone, its worst paths are ports against its budgets (``load_valid`` at -75.00 ps for setup at SS, ``scan_in[3]`` at +1.24 ps for hold at FF), and the flat run replaces those by the real top paths. The worst boundary paths at SS are +97.65 ps into an engine (broadcast data) and +192.54 ps out of one (leaf valid), and at FF the worst boundary hold is +32.72 ps (leaf data into the leaf merge). Shift mode meets setup by more than 5 ns and has the same hold as functional mode. Every copy had parasitics on 99.91% of its drivers and the top on 99.80%, the rest being outputs that drive nothing (spare adder outputs, unused SRAM read bits and unloaded buffers). A session took 14 to 23 s and 2.1 GB at 8 threads.
 - Rows marked RTL 295d615 used netlists synthesized from that commit, whose RTL equals that of 97eedb6 for the engine and 6b26fee for the top.

@@ -16,6 +16,61 @@ def pending_keys(path):
     return keys
 
 
+# Every line of a flat summary, by its first word. A line that matches none fails the gate.
+FLAT_LINES = {
+    'flat': r'flat (\S+) corner (SS|FF) mode (\w+)',
+    'netlist': r'netlist \S+',
+    'parasitics': r'parasitics \S+ \S+',
+    'linked': r'linked (\S+) (\S+) cells (\d+)',
+    'boxes': r'boxes physical (\d+) unlinked (\d+)',
+    'annotated': r'annotated (\S+) drivers (\d+) unannotated (\d+) share ([\d.]+)',
+    'slack': r'slack (setup|hold) wns (-?[\d.]+) tns (-?[\d.]+)',
+    'path': r'path (setup|hold) (\S+) (broadcast_in|broadcast_out|leaf_in|leaf_out|inside) (-?[\d.]+|none) from (\S+) to (\S+)',
+    'block': r'block (setup|hold) inside (-?[\d.]+|none) own (-?[\d.]+)',
+    'session': r'session wall ([\d.]+) s peak (\d+|unknown) MB threads (\d+)',
+    'end': r'end',
+}
+CORNER_ROLES = {'SS': 'slow', 'FF': 'fast'}
+
+
+def read_flat(report, min_share):
+    lines = pathlib.Path(report).read_text().splitlines()
+    figures = {}
+    problems = []
+    seen = set()
+    role = mode = None
+    for number, line in enumerate(lines, 1):
+        pattern = FLAT_LINES.get(line.split(' ', 1)[0])
+        match = re.fullmatch(pattern, line) if pattern else None
+        if not match:
+            problems.append(f'unparsed line {number} of {report}: {line!r}')
+            continue
+        kind = line.split(' ', 1)[0]
+        seen.add(kind)
+        if kind == 'flat':
+            role, mode = CORNER_ROLES[match.group(2)], match.group(3)
+        elif kind == 'boxes' and int(match.group(2)):
+            problems.append(f'{match.group(2)} instances are linked to no netlist or library cell')
+        elif kind == 'annotated' and float(match.group(4)) < min_share:
+            problems.append(f'{match.group(1)} has parasitics on {match.group(4)}% of its {match.group(2)} drivers, '
+                            f'below {min_share}%')
+        elif kind == 'slack' and role:
+            figures[f'{match.group(1)}_{role}_{mode}'] = float(match.group(2))
+        elif kind == 'path' and match.group(4) == 'none':
+            problems.append(f'no {match.group(1)} path {match.group(3)} of {match.group(2)}')
+        elif kind == 'block' and match.group(2) == 'none':
+            problems.append(f'no {match.group(1)} path inside the block')
+    for kind in FLAT_LINES:
+        if kind not in seen:
+            problems.append(f'{report} has no {kind} line')
+    for check in ('setup', 'hold'):
+        if not any(name.startswith(check) for name in figures):
+            problems.append(f'{report} gives no {check} slack of the whole hierarchy')
+    if lines and lines[-1] != 'end':
+        problems.append(f'{report} does not close with its end line')
+    return figures, problems
+
+
 def read_figures(report, stage):
     text = pathlib.Path(report).read_text()
     figures = {}
@@ -49,11 +104,18 @@ def main():
                         help='input ports that the design never reads; check_setup lists them as endpoints once nothing loads them')
     parser.add_argument('--logs', nargs='*', default=[])
     parser.add_argument('--pending', default='signoff/pending')
+    parser.add_argument('--min-annotated', type=float, default=100.0,
+                        help='flat stage: least share of drivers with parasitics, in percent, for the top and each copy')
     args = parser.parse_args()
 
     keys = pending_keys(args.pending) if pathlib.Path(args.pending).exists() else set()
-    text, figures = read_figures(args.report, args.stage)
+    if not pathlib.Path(args.report).exists():
+        raise SystemExit(f'FAIL {args.level} {args.stage}: no report {args.report}')
     failures = []
+    if args.stage == 'flat':
+        figures, failures = read_flat(args.report, args.min_annotated)
+    else:
+        text, figures = read_figures(args.report, args.stage)
 
     # SLACK
     # Before the clock tree the clocks are ideal and hold is not yet repaired, so
