@@ -18,7 +18,7 @@ if {[info exists ::env(ENGINE_PATTERN)]} {
     foreach source [get_property $clock sources] {
       set net [[$block findBTerm [get_full_name $source]] getNet]
       if {[$net getName] eq [$clock_net getName]} {
-        lappend tree_nets htree_tap_spine
+        lappend tree_nets htree_tap_spine_clk
       } else {
         lappend tree_nets [$net getName]
       }

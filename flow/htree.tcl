@@ -9,10 +9,11 @@ proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# A buffer of the tree at (x, y) in microns, driven by net input; its output net has its name.
+# A buffer of the tree at (x, y) in microns, driven by net input. Its output net is named after
+# it with _clk added, since a netlist can't give a net and an instance one name.
 proc htree_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -256,7 +257,7 @@ puts "[llength $htree_buffers] H-tree buffers placed"
 create_ndr -name htree_wide -width {M6 0.16 M7 0.16} -spacing {M6 0.064 M7 0.064}
 foreach inst $htree_buffers {
   set net [[$inst findITerm Y] getNet]
-  if {[$net getName] ne "htree_tap_spine"} {
+  if {[$net getName] ne "htree_tap_spine_clk"} {
     assign_ndr -ndr htree_wide -net [$net getName]
   }
 }

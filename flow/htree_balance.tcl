@@ -15,9 +15,9 @@ lassign [box_centre [[$block findInst htree_tap_spine] getBBox]] pad_x pad_y
 set latency [expr {[mean_clock_arrival clk slow] - [mid_arrival $spine_output slow]}]
 puts [format "top tree %.1f ps at SS, engines %.1f ps" $latency $target]
 while {$target - $latency > $step / 2 && $pads < 20} {
-  set tap_net [$block findNet htree_tap_spine]
+  set tap_net [$block findNet htree_tap_spine_clk]
   set pad [odb::dbInst_create $block $pad_buffer htree_pad_$pads]
-  set padded [odb::dbNet_create $block htree_pad_$pads]
+  set padded [odb::dbNet_create $block htree_pad_${pads}_clk]
   $padded setSigType CLOCK
   foreach iterm [$tap_net getITerms] {
     if {[$iterm isOutputSignal]} continue
