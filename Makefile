@@ -10,7 +10,7 @@ RTL           := $(wildcard rtl/*.sv rtl/*.f)
 KIT_LIBERTY   := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*
 
 .PHONY: all synth-engine synth-top equiv-engine equiv-top bench bench-engine bench-top \
-	test ci signoff signoff-engine signoff-top model-test mutants mutants-engine mutants-top gates checks-ci
+	test ci signoff signoff-engine signoff-top signoff-scripts model-test mutants mutants-engine mutants-top gates checks-ci
 
 all: synth-engine synth-top
 
@@ -66,13 +66,23 @@ bench: bench-engine bench-top
 signoff-engine: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds
 	$(SIGNOFF) run signoff/fve_engine.toml -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-engine $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 	$(SIGNOFF) run signoff/fve_top.toml -j $(SIGNOFF_CORES)
 
-# Everything from a clean checkout, to GDS and the sign-off verdict of both levels
+# The project's own checks of what the command does not measure, on the sign-off run's parasitics
+signoff-scripts: check-clock targets-engine targets-top
+	$(MAKE) flat-timing FLAT_SPEF_SOURCE=signoff
+
+# Everything from a clean checkout, to GDS and the sign-off verdict of both levels. The engine
+# is judged before the top, and every step runs before the target fails.
 signoff:
-	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS))
-	$(MAKE) signoff-top
+	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS)) $(BUILD_DIR)/signoff/fve_engine $(BUILD_DIR)/signoff/fve_top
+	$(MAKE) flow-all
+	status=0; \
+	$(MAKE) signoff-engine || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
 
 # MODEL
 model-test:
@@ -92,7 +102,7 @@ mutants: mutants-engine mutants-top
 # OWN CHECKS IN CI
 gates: flow-gate-bad gate-place-engine gate-place-top gate-route-engine gate-route-top flat-timing flat-timing-bad
 
-checks-ci: checks-bad scan-engine scan-top xcheck-engine xcheck-top
+checks-ci: checks-bad scan-engine scan-top xcheck-engine xcheck-top targets-engine targets-top
 
 # CONTINUOUS INTEGRATION
 # The layout's part (flow-ci) places both levels and runs early-engine and early-top.
