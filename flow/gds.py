@@ -30,8 +30,14 @@ technology = db.Technology()
 technology.load(f'{platform}/KLayout/asap7.lyt')
 options = technology.load_layout_options
 lefdef = options.lefdef_config
+# A relative path would count from the DEF's folder too, and a block whose LEF is not found
+# becomes an empty macro placed without its orientation's offset.
 lefdef.lef_files = [f'{platform}/lef/asap7_tech_1x_201209.lef'] + [
-    f'{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef' for vt in ('R', 'L', 'SL')] + setting('MACRO_LEFS').split()
+    f'{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef' for vt in ('R', 'L', 'SL')] + [
+    os.path.abspath(path) for path in setting('MACRO_LEFS').split()]
+for path in lefdef.lef_files:
+    if not os.path.exists(path):
+        fail(f'no LEF {path}')
 lefdef.read_lef_with_def = False
 # Cells become ghost cells, which the cell layouts below fill in.
 lefdef.macro_resolution_mode = 2
