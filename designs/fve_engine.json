@@ -47,7 +47,8 @@
       "+test=short",
       "+test=flush",
       "+test=loads",
-      "+test=reset"
+      "+test=reset",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,8 +6,9 @@ import random
 import forests
 import scenes
 from fve_common import (
-    LANES, BcastWord, Leaf, LoadBeat, TARGET_CONFIG, TARGET_LEAF, TARGET_NODE, TARGET_RESERVED,
-    config_beat, flush_word, pack_bcast, pack_load, pack_node, sram_load_beats, unpack_node,
+    LANES, MAX_TESTS, BcastWord, Leaf, LoadBeat, Node, TARGET_CONFIG, TARGET_LEAF, TARGET_NODE, TARGET_RESERVED,
+    config_beat, flush_word, pack_bcast, pack_load, pack_node, probe_offset_x, recip,
+    sram_load_beats, unpack_node,
 )
 from fve_engine_model import EngineConfig, EngineModel
 
@@ -25,6 +26,8 @@ OP_EXTRA_CREDIT = 0x09
 OP_WAIT_VOTES = 0x0A
 OP_BCAST_MODE = 0x0B
 OP_EXPECT_FULL = 0x0C
+OP_CREDITS_HELD = 0x0D
+OP_WAIT_CREDITS = 0x0E
 OP_END = 0x0F
 
 CREDIT_PROMPT = 0
@@ -37,6 +40,7 @@ BCAST_RANDOM_GAPS = 1
 CONFLICTS_ANY = 0
 CONFLICTS_ZERO = 1
 CONFLICTS_SOME = 2
+CONFLICTS_EXACT = 3
 
 MEASURE_NONE = 0
 MEASURE_LANE_RATE = 1
@@ -100,19 +104,32 @@ class Case:
         return words
 
     def expect(self, result, conflicts=CONFLICTS_ANY, measure=MEASURE_NONE, tag=0,
-               interrupted=False):
+               interrupted=False, exact_conflicts=0):
         votes = sorted(result.votes.elements())
         header = (len(votes) | (int(result.flushed) << 32) | (int(interrupted) << 33)
-                  | (conflicts << 34) | (measure << 36) | (tag << 40))
+                  | (conflicts << 34) | (measure << 36) | (tag << 40) | (exact_conflicts << 48))
         self.frames.append([header, result.pixels | (result.tests << 32)] + votes)
         self.frame_count += 1
 
-    def frame(self, image, sensor=0, conflicts=CONFLICTS_ANY, measure=MEASURE_NONE, tag=0):
+    def frame(self, image, sensor=0, conflicts=CONFLICTS_ANY, measure=MEASURE_NONE, tag=0,
+              exact_conflicts=0):
         result = None
         for word in self.frame_words(image, sensor):
             self.op(OP_WORD, 0, pack_bcast(word))
             result = self.model.broadcast(word)
-        self.expect(result, conflicts, measure, tag)
+        self.expect(result, conflicts, measure, tag, exact_conflicts=exact_conflicts)
+        return result
+
+    def frame_in_steps(self, image, sensor, steps):
+        """Send a frame in parts: steps maps a word count to the script entries that go
+        after that many words."""
+        result = None
+        for index, word in enumerate(self.frame_words(image, sensor)):
+            for entry in steps.get(index, []):
+                self.op(*entry)
+            self.op(OP_WORD, 0, pack_bcast(word))
+            result = self.model.broadcast(word)
+        self.expect(result)
         return result
 
     def flushed_frame(self, image, sensor, words_sent, wait=True):
@@ -451,10 +468,269 @@ def case_reset(seed):
     return case
 
 
+# PROTOCOL CASES
+# The window keeps a line counter that runs across frames, and some cases below aim
+# probes at chosen banks, so the generator follows that counter.
+def bank_of(line, word):
+    return (line + 5 * word) % 12
+
+
+def bank_address(line, word):
+    return 64 * ((line // 12) % 4) + word
+
+
+def nested(first, second):
+    return (first | second) in (first, second)
+
+
+def depth_for_shift(offset, shift):
+    """The largest depth whose reciprocal scales an x offset to exactly shift pixels."""
+    for depth in range(32767, 0, -1):
+        if probe_offset_x(offset, recip(depth)) == shift:
+            return depth
+    raise ValueError(f"no depth scales {offset} to {shift}")
+
+
+def fixed_chain(tests, offsets, threshold, lane):
+    """A chain of tests with the same probes at every level, voting with the lane as joint."""
+    rng = random.Random(100 + lane)
+    return forests.chain_tree(tests, rng, lambda rng: offsets, lambda rng: threshold,
+                              leaf=lambda rng, level: lane_leaf(lane)(rng))
+
+
+def probe_plan(rng, first_line, groups, width=32):
+    """Probe offsets (ux, uy, vx, vy) for each lane of a chain whose pixels fill the last
+    word of the last of 24 lines. Ports in one group (port 2k is lane k's first probe,
+    2k + 1 its second) meet on one bank at addresses that do not contain each other's
+    bits, and every group and every other port has a bank of its own. Offsets are whole
+    words and lines, so all eight pixels of the word probe the same banks."""
+    last_word = width // 8 - 1
+    while True:
+        targets = {}
+        banks = set()
+        for group in groups + [[port] for port in range(2 * LANES) if not any(port in g for g in groups)]:
+            bank = None
+            addresses = []
+            for port in group:
+                for _ in range(200):
+                    word, line = rng.randrange(0, last_word + 1), rng.randrange(0, 24)
+                    if (word, line) == (last_word, 23):
+                        continue
+                    here = bank_of(first_line + line, word)
+                    address = bank_address(first_line + line, word)
+                    if bank is None and here in banks:
+                        continue
+                    if bank is not None and (here != bank or any(nested(address, other) for other in addresses)):
+                        continue
+                    bank = here
+                    addresses.append(address)
+                    targets[port] = (8 * (word - last_word), line - 23)
+                    break
+            banks.add(bank)
+        if len(targets) == 2 * LANES:
+            return [targets[2 * lane] + targets[2 * lane + 1] for lane in range(LANES)]
+
+
+def band_chain(lane, low, high):
+    """Twelve tests of the pixel against the pixel 23 lines up, which go on only while
+    their difference lies from low to high. Even levels test the lower bound and odd
+    levels, with the probes swapped, the upper one."""
+    builder = forests.TreeBuilder()
+    rng = random.Random(200 + lane)
+    for level in range(MAX_TESTS):
+        pair, side = (0, 0) if level == 0 else (level, 1)
+        if level % 2 == 0:
+            node = Node(0, 0, 0, -512, low, level + 1, True, False)
+        else:
+            node = Node(0, -512, 0, 0, -high, level + 1, True, False)
+        builder.node(pair, side, node)
+        builder.leaf(level + 1, 0, lane_leaf(lane)(rng))
+    builder.leaf(MAX_TESTS, 1, lane_leaf(lane + 4)(rng))
+    return builder.tree()
+
+
+def holder_frame(height, seed):
+    """Lines of eight pixels. The first seven are flat and end every walk at once, and a
+    random share of them is invalid, so the last pixel starts at varying times. From line
+    23 on, the last pixel lies above the line 23 up by 250 + 200 (line mod 4), so only lane
+    (line mod 4) walks all its tests on it and holds the line alone."""
+    rng = random.Random(seed)
+    last = [2000 + rng.randint(0, 100) for _ in range(min(height, 23))]
+    for line in range(23, height):
+        last.append(last[line - 23] + 250 + 200 * (line % 4))
+    return [[2000 + 10 * x if rng.random() < 0.6 else 0 for x in range(7)] + [last[line]]
+            for line in range(height)]
+
+
+def case_protocol(seed):
+    case = Case("protocol", seed, cycle_limit=400_000)
+    rng = case.rng
+    camera = small_camera(32, 40)
+    wide = small_camera(64, 32)
+    case.configure(config_for(camera, background=30000))
+    line = 0
+
+    # Write limit. Leaf credits are held from the start, so the lanes stop inside line 0
+    # and the window may take lines 0 to 24. With those and a full FIFO sent, at most one
+    # credit may come back, for a first word of line 25 that waits in the write register.
+    chains = [fixed_chain(12, (0, 0, 0, 0), 0, lane) for lane in range(LANES)]
+    case.load_forest(chains)
+    limit = 4 * 25 + 8
+    full = scenes.textured(camera, 2000, 300, seed=1)
+    sparse = [full[0]] + [[0] * 32 for _ in range(39)]
+    for image in (sparse, full):
+        case.op(OP_WAIT_IDLE)
+        case.op(OP_CREDIT_MODE, CREDIT_HOLD)
+        case.frame_in_steps(image, 0, {limit: [(OP_GAP, 3000), (OP_CREDITS_HELD, 1),
+                                                (OP_EXPECT_FULL,), (OP_CREDIT_MODE, CREDIT_PROMPT)]})
+        line += len(image)
+
+    # Probes past the last line of a short frame read the background, also for its first
+    # line, which the frame end releases while the dispatcher has waited with nothing to do.
+    # The window slots below hold lines of the full frame above, which would flip the test.
+    case.op(OP_WAIT_IDLE)
+    case.load_forest([forests.chain_tree(1, rng, lambda rng: (0, 511, 0, 0), lambda rng: 8000,
+                                         leaf=lambda rng, level: lane_leaf(lane)(rng),
+                                         final_leaf=lane_leaf(lane + 4))
+                      for lane in range(LANES)])
+    case.frame(scenes.textured(small_camera(32, 10), 2200, 600, seed=2), 1)
+    line += 10
+
+    # Marker after the last vote: every lane votes on the last pixel of a one-line frame in
+    # the same cycle, while the leaf credits run out in the second frame.
+    case.op(OP_WAIT_IDLE)
+    case.load_forest(chains)
+    single = [[0] * 31 + [1700]]
+    case.op(OP_CREDIT_MODE, CREDIT_HOLD)
+    case.frame(single, 0)
+    case.frame(single, 1)
+    case.op(OP_GAP, 400)
+    case.op(OP_CREDIT_MODE, CREDIT_PROMPT)
+    line += 2
+
+    # Window access under load. Every probe of line 0 goes to word 0 of that line, whose
+    # bank then has a request in every cycle. The first word of line 24 falls on the same
+    # bank, and it must be written within a turn even so.
+    case.op(OP_WAIT_IDLE)
+    case.configure(config_for(wide, background=30000))
+    hammer = [[0] * 64 for _ in range(30)]
+    for x in range(8, 64):
+        hammer[0][x] = depth_for_shift(-512, -8 * (x // 8))
+    case.load_forest([fixed_chain(12, (-512, 0, -512, 0), 0, lane) for lane in range(LANES)])
+    case.frame_in_steps(hammer, 0, {8 * 24: [(OP_GAP, 500)], 8 * 24 + 2: [(OP_WAIT_CREDITS, 40)]})
+    line += 30
+
+    # Resets in mid-traffic, with probes colliding and votes flowing. The frames after them
+    # count their bank conflicts exactly, so a request left over from before a reset shows.
+    case.op(OP_WAIT_IDLE)
+    collide_camera = small_camera(64, 30)
+    options = forests.colliding_offsets(2048)
+    case.load_forest([forests.chain_tree(12, rng, lambda rng: rng.choice(options),
+                                         lambda rng: rng.randint(-10, 2),
+                                         leaf=lambda rng, level: forests.random_leaf(rng))
+                      for _ in range(LANES)])
+    case.configure(config_for(collide_camera, background=2048, vote_threshold=800))
+    for votes in (40, 150):
+        case.interrupted_frame(scenes.textured(collide_camera, 2048, 8, seed=votes), 0,
+                               8 * 26, votes)
+        line = 0
+        case.op(OP_WAIT_IDLE)
+        case.configure(config_for(collide_camera, background=2048, vote_threshold=800))
+
+    # Lost probes. The eight pixels of the frame's last word each walk twelve tests, and
+    # no centre read or window write meets their probes. Where both probes of each lane
+    # share a bank, exactly one loses once a test. Where one probe of one lane meets one
+    # of another lane, the two lanes take turns on the bank, and the pair's tests lose 23
+    # times in all, whichever lane wins first.
+    case.op(OP_WAIT_IDLE)
+    case.configure(config_for(small_camera(32, 24), background=30000, vote_threshold=0))
+    pair_camera = small_camera(32, 24)
+    # The pointer stands on the value that decides a pair in only some turns, so each
+    # pairing of lanes runs twice, after gaps of random length.
+    plans = [([[0, 1], [2, 3], [4, 5], [6, 7]], 12 * LANES)]
+    for pairing in ([[2, 5], [0, 7]], [[0, 3], [5, 6]], [[1, 6], [2, 4]], [[4, 7], [1, 2]]):
+        plans += [(pairing, 23 * len(pairing))] * 2
+    for frame, (groups, losses) in enumerate(plans):
+        case.op(OP_WAIT_IDLE)
+        case.op(OP_GAP, rng.randrange(1, 80))
+        offsets = probe_plan(rng, line, groups)
+        case.load_forest([fixed_chain(12, offsets[lane], 0, lane) for lane in range(LANES)])
+        image = scenes.empty_scene(pair_camera)
+        image[23][24:32] = [200] * 8
+        case.frame(image, frame % 2, CONFLICTS_EXACT, exact_conflicts=8 * losses)
+        line += 24
+
+    # A lane that keeps one depth while its other probe waits, with a second lane on the
+    # same bank. The targets are valid, so a wrong depth ends the walk early.
+    case.op(OP_WAIT_IDLE)
+    offsets = probe_plan(rng, line, [[0, 1, 2]])
+    image = scenes.empty_scene(pair_camera)
+    image[23][28] = 200
+    targets = [(28 + offsets[lane][2 * side], 23 + offsets[lane][2 * side + 1])
+               for lane, side in ((0, 0), (0, 1), (1, 0))]
+    for (x, y), depth in zip(targets, (5100, 5000, 8000)):
+        image[y][x] = depth
+    trees = [fixed_chain(12, offsets[0], 50, 0),
+             fixed_chain(12, offsets[1][:2] + (0, 0), 7750, 1)]
+    trees += [fixed_chain(12, offsets[lane], 0, lane) for lane in (2, 3)]
+    case.load_forest(trees)
+    case.frame(image, 0, CONFLICTS_SOME)
+    line += 24
+
+    # Release limit: probes 23 lines up and down while the broadcast comes with gaps
+    case.op(OP_WAIT_IDLE)
+    tall = lambda rng: (rng.randint(-200, 200), rng.choice([-512, 511]),
+                        rng.randint(-200, 200), rng.choice([-512, 511, 0]))
+    case.load_forest([forests.chain_tree(12, rng, tall, lambda rng: rng.randint(-600, 100),
+                                         leaf=lambda rng, level: forests.random_leaf(rng))
+                      for _ in range(LANES)])
+    case.configure(config_for(wide, background=30000))
+    case.op(OP_BCAST_MODE, BCAST_RANDOM_GAPS)
+    case.frame(scenes.noise(wide, 1200, 2600, seed=40, holes=0.05), 1)
+    line += 32
+    case.op(OP_BCAST_MODE, 0)
+
+    # Oldest line held by one lane alone. In each line only the last pixel walks twelve
+    # tests, in lane (line mod 4), while the broadcast waits on the write rule. Its tests
+    # read the line 23 up, whose window slot line + 25 takes, so a line written too early
+    # ends the walk. Each frame follows the one before at once, so its lines take those
+    # slots too.
+    case.op(OP_WAIT_IDLE)
+    case.load_forest([band_chain(lane, 200 + 200 * lane, 300 + 200 * lane) for lane in range(LANES)])
+    case.configure(config_for(small_camera(8, 60), background=30000))
+    for frame in range(3):
+        case.frame(holder_frame(60, 80 + frame), frame % 2)
+        line += 60
+
+    # Flushes that leave the line counter at 11 past a multiple of 12, with the next
+    # frame's words right behind them: once between lines and once inside a line.
+    case.op(OP_WAIT_IDLE)
+    case.load_forest([forests.chain_tree(3, rng, forests.realistic_offsets,
+                                         lambda rng: rng.randint(-400, 400),
+                                         leaf=lambda rng, level: lane_leaf(lane)(rng))
+                      for lane in range(LANES)])
+    case.configure(config_for(camera, background=7000))
+    flush_camera = small_camera(32, 50)
+    for partial in (0, 3):
+        lines = 24 + (11 - (line + 24 + (1 if partial else 0))) % 12
+        case.flushed_frame(scenes.body_before_wall(flush_camera, 1900, 3000, seed=50 + partial), 1,
+                           4 * lines + partial)
+        line += lines + (1 if partial else 0)
+        assert line % 12 == 11
+        case.frame(scenes.body_before_wall(small_camera(32, 26), 2000, 3200, seed=60 + partial), 0)
+        line += 26
+
+    # Last lines: a frame followed at once by a flush word, which meets no frame. The
+    # frame end still releases the frame's last 23 lines, and an empty flushed frame follows.
+    case.frame(scenes.body_before_wall(small_camera(32, 30), 2100, 3300, seed=70), 1)
+    case.flushed_frame([[0] * 32], 0, 0, wait=False)
+    return case
+
+
 CASES = {
     "ideal": case_ideal, "loop": case_loop, "workload": case_workload, "collide": case_collide,
     "apart": case_apart, "short": case_short, "frames": case_frames, "loads": case_loads,
-    "flush": case_flush, "reset": case_reset,
+    "flush": case_flush, "reset": case_reset, "protocol": case_protocol,
 }
 
 

@@ -26,12 +26,16 @@ module fve_engine_tb;
   localparam logic [7:0] OP_WAIT_VOTES   = 8'h0A;
   localparam logic [7:0] OP_BCAST_MODE   = 8'h0B;
   localparam logic [7:0] OP_EXPECT_FULL  = 8'h0C;
+  localparam logic [7:0] OP_CREDITS_HELD = 8'h0D;
+  localparam logic [7:0] OP_WAIT_CREDITS = 8'h0E;
   localparam logic [7:0] OP_END          = 8'h0F;
 
   localparam int CREDIT_PROMPT = 0;
   localparam int CREDIT_SLOW   = 1;
   localparam int CREDIT_HOLD   = 2;
   localparam int CREDIT_BURSTS = 3;
+
+  localparam int CONFLICTS_EXACT = 3;
 
   localparam int MEASURE_LANE_RATE  = 1;
   localparam int MEASURE_LATENCY    = 2;
@@ -285,6 +289,9 @@ module fve_engine_tb;
     end
     if (conflicts_rule == 2 && conflicts == 0) begin
       fail("no bank conflict where the forest forces them");
+    end
+    if (conflicts_rule == CONFLICTS_EXACT && conflicts != longint'(header[63:48])) begin
+      fail($sformatf("%0d bank conflicts, expected exactly %0d", conflicts, header[63:48]));
     end
     // Each cycle at most every probe port can lose once.
     if (conflicts > 2 * LANES * (cycle - open_cycle[frame_index])) begin
@@ -628,6 +635,24 @@ module fve_engine_tb;
             fail("the broadcast FIFO never filled");
           end
           bcast_full_seen = 1'b0;
+          pc += 1;
+        end
+
+        // Credits back once the write rule has stopped the window
+        OP_CREDITS_HELD: begin
+          if (bcast_credits > int'(argument[31:0])) begin
+            fail($sformatf("broadcast credit counter at %0d, at most %0d allowed", bcast_credits, argument[31:0]));
+          end
+          pc += 1;
+        end
+
+        OP_WAIT_CREDITS: begin
+          if (bcast_credits != BCAST_DEPTH) begin
+            if (cycle - wait_start > longint'(argument[31:0])) begin
+              fail($sformatf("broadcast credits still out %0d cycles after the last word", argument[31:0]));
+            end
+            return;
+          end
           pc += 1;
         end
 
