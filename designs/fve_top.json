@@ -74,7 +74,8 @@
       "+test=frames",
       "+test=ties",
       "+test=clamp",
-      "+test=geometry"
+      "+test=geometry",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

@@ -152,6 +152,7 @@ class IngestState:
     beats: int = 0
     first_pending: bool = False
     low_half: tuple = ()
+    held: tuple = ()               # word 63 of an over-long line, waiting for the line end
 
 
 @dataclass
@@ -266,10 +267,13 @@ class TopModel:
                 state.low_half = depths
                 if eol:
                     self._send_word(state.low_half + (0,) * DEPTHS_PER_BEAT, eol, eof)
+            elif state.beats == BEATS_PER_LINE_LIMIT - 1 and not eol:
+                state.held = state.low_half + depths
             else:
                 self._send_word(state.low_half + depths, eol, eof)
         elif eol:
-            raise ValueError("a line that ends past its 128th beat is not modelled")
+            # Beats past the 128th are dropped, and the line end goes out with word 63
+            self._send_word(state.held, eol, eof, BEATS_PER_LINE_LIMIT // 2 - 1)
         state.beats += 1
         if eol:
             if state.beats != self.registers["FRAME_WIDTH"] // DEPTHS_PER_BEAT:
@@ -283,9 +287,11 @@ class TopModel:
         elif eof:
             raise ValueError("depth_eof without depth_eol is not modelled")
 
-    def _send_word(self, depths, eol, eof):
+    def _send_word(self, depths, eol, eof, position=None):
         state = self.ingest
-        word = BcastWord(depths, state.beats // 2, state.line, state.sensor, state.first_pending,
+        if position is None:
+            position = state.beats // 2
+        word = BcastWord(depths, position, state.line, state.sensor, state.first_pending,
                          eol, eof, False)
         state.first_pending = False
         self._broadcast(word)

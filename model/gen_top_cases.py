@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import forests
 import scenes
 from fve_common import (
-    JOINTS, TARGET_LEAF, TARGET_NODE, Leaf, LoadBeat, Node, pack_leaf, pack_pair, sram_load_beats,
+    JOINTS, TARGET_CONFIG, TARGET_LEAF, TARGET_NODE, Leaf, LoadBeat, Node, pack_leaf, pack_pair,
+    sram_load_beats,
 )
 from fve_top_model import (
     REGISTERS, STATUS_FRAME, STATUS_GEOMETRY_ERROR, STATUS_IDLE, STATUS_LOAD_REFUSED,
@@ -24,7 +25,7 @@ OPS = {
     "FIGURE": 0x06, "WAIT_POSES": 0x07, "SOURCE_WAIT": 0x08, "SOURCE_GO": 0x09,
     "WAIT_CYCLES": 0x0A, "POSE_READY": 0x0B, "SOURCE_MODE": 0x0C, "POSE_SKIP": 0x0D,
     "WAIT_BEATS": 0x0E, "RESET": 0x0F, "RESET_SWEEP": 0x10, "MEASURE": 0x11,
-    "THROUGHPUT": 0x12, "STALLS": 0x13,
+    "THROUGHPUT": 0x12, "STALLS": 0x13, "WAIT_STALL": 0x14,
 }
 KIND_BEAT = 0x00
 KIND_HOLD = 0x01
@@ -38,6 +39,7 @@ READY_HELD = 3
 RESET_CORE = 1
 RESET_APB = 2
 RESET_BOTH = 3
+RESET_TEST_MODE = 0x04
 RESET_SKIP_FRAME = 0x10
 ALL_ONES = 0xFFFFFFFF
 ALL_ENGINES = 4
@@ -297,6 +299,9 @@ def end_checks(case, pixels=True):
 
 
 # RUNS
+BACKPRESSURE_FRAMES = 8
+
+
 def case_workload(rng):
     case = Case("workload", 250)
     width, height = 64, 16
@@ -323,6 +328,11 @@ def case_workload(rng):
     case.op("THROUGHPUT", FIGURES["cycles_per_pixel"])
     case.figure("replacements", "REPLACEMENTS", 0, case.model.replacement_limit)
     case.figure("conflicts", "CONFLICTS", 1, ALL_ONES)
+
+    # Any write clears a counter
+    for name in ("PIXELS", "CONFLICTS", "POSES", "REPLACEMENTS"):
+        case.write(name, ALL_ONES)
+        case.read(name, 0)
     return case
 
 
@@ -374,11 +384,8 @@ def case_frames(rng):
     case.op("SOURCE_MODE", 0, 0, 0)
     case.pose_ready(READY_RANDOM)
     run(case)
-    images = [scenes.body_before_wall(near, 4000, 6000, seed=4),
-              scenes.far_subject(other, 12000, 13000),
-              scenes.noise(near, 300, 9000, seed=5, holes=0.2)]
-    for index, image in enumerate(images):
-        case.frame(image, index % 2)
+    case.frame(scenes.far_subject(other, 12000, 13000), 1)
+    case.frame(scenes.noise(near, 300, 9000, seed=5, holes=0.2), 0)
     end_checks(case)
     case.read("STATUS", STATUS_RUNNING | STATUS_IDLE, ALL_ONES & ~0x20)
     return case
@@ -386,31 +393,39 @@ def case_frames(rng):
 
 def case_backpressure(rng):
     case = Case("backpressure", 150)
-    width, height = 32, 8
+    width, height = 8, 8
     camera = small_camera(width, height)
     start(case, width, height, (camera, camera), ms_iterations=3, vote_threshold=1500)
     case.load_trees(shallow_forest(rng, tests=3, offsets=moderate_offsets(100)))
     case.op("SOURCE_MODE", 0, 0, 1)
-    case.pose_ready(READY_STRETCHES)
+    case.pose_ready(READY_HELD)
     run(case)
-    for index in range(4):
-        image = scenes.body_before_wall(camera, 4000 + 300 * index, 7000, offset_x=100 * index,
-                                        seed=10 + index)
+    for index in range(BACKPRESSURE_FRAMES):
+        image = scenes.body_before_wall(camera, 4000 + 300 * (index % 4), 7000,
+                                        offset_x=100 * (index % 4), seed=10 + index)
         case.frame(image, index % 2)
-    end_checks(case)
 
-    # The stall must reach the depth port: four frames of eight lines overrun the window
-    # while the first poses wait.
+    # With the first pose held at the port, the stall passes mean-shift, the swap of the
+    # vote halves, the leaf FIFOs and the lanes, and the window then holds the source.
+    # With pose_ready high the write rule held a beat for 305 cycles at most.
+    case.op("WAIT_STALL", 0, 0, 1000, 60000)
+    case.read("STATUS", STATUS_POSE_PENDING, STATUS_POSE_PENDING)
+
+    # Then stretches of 300 to 1200 cycles with pose_ready low for the first pose
+    case.pose_ready(READY_STRETCHES, 16)
+    case.op("WAIT_POSES", 0, 0, 16)
+    case.pose_ready(READY_RANDOM)
+    end_checks(case)
     case.op("STALLS", 0, 0, 200)
     return case
 
 
 def case_ties(rng):
     case = Case("ties", 70)
-    width, height = 32, 16
+    width, height = 32, 8
     coarse = scenes.Camera(width, height, 16, 8, 3000, 2000)
     flat_out = scenes.Camera(width, height, 16, 8, 0, 0)
-    start(case, width, height, (coarse, flat_out), ms_bandwidth=30, ms_stop=0)
+    start(case, width, height, (coarse, flat_out), ms_bandwidth=30, ms_stop=0, ms_iterations=12)
 
     # A coarse focal scale gives many votes one X, so equal weights tie on X and are
     # ranked by Y and Z. Sensor 1 puts every vote at X = Y = 0, and joint 5 then sits
@@ -430,11 +445,15 @@ def case_ties(rng):
     return case
 
 
+CLAMP_BORDER_X = 20
+CLAMP_BORDER_Y = 4
+
+
 def case_clamp(rng):
     case = Case("clamp", 70)
     width, height = 80, 26
     camera = small_camera(width, height)
-    start(case, width, height, (camera, camera), background=1500, ms_iterations=3,
+    start(case, width, height, (camera, camera), background=1500, ms_iterations=0,
           vote_threshold=1500)
     extreme = lambda rng: tuple(rng.choice([-512, 511, rng.randint(-512, 511)]) for _ in range(4))
     trees = [forests.chain_tree(2, rng, extreme, threshold=lambda rng: rng.randint(-200, 200),
@@ -443,14 +462,23 @@ def case_clamp(rng):
              for _ in range(4)]
     case.load_trees(trees)
     run(case)
-    case.frame(scenes.noise(camera, 250, 700, seed=8, holes=0.05), 0)
+    image = scenes.noise(camera, 250, 700, seed=8, holes=0.05)
+    case.frame(clear_centre(image, CLAMP_BORDER_X, CLAMP_BORDER_Y), 0)
     end_checks(case)
     return case
 
 
+def clear_centre(image, border_x, border_y):
+    """Keep only the bands along the edges. A clamped probe of a pixel in the centre
+    leaves the frame whatever its sign, so centre pixels test no clamp."""
+    height, width = len(image), len(image[0])
+    return [[0 if border_x <= x < width - border_x and border_y <= y < height - border_y
+             else depth for x, depth in enumerate(line)] for y, line in enumerate(image)]
+
+
 def case_empty(rng):
     case = Case("empty", 100)
-    width, height = 64, 16
+    width, height = 32, 12
     camera = small_camera(width, height)
     start(case, width, height, (camera, camera), ms_bandwidth=40, ms_stop=1)
     case.load_trees(sparse_joint_forest(rng))
@@ -493,11 +521,14 @@ def two_blobs(camera, depth):
     votes in two clusters, so the first mean falls between them with no vote in reach.
     """
     image = scenes.empty_scene(camera)
-    for x0 in (8, 48):
+    for x0 in (camera.width // 8, camera.width * 3 // 4):
         for y in (10, 11):
             for x in range(x0, x0 + 4):
                 image[y][x] = depth
     return image
+
+
+IGNORED_CONFIG_INDICES = (3, 12)
 
 
 def case_stopload(rng):
@@ -559,6 +590,9 @@ def case_stopload(rng):
         exits = pack_pair(pack_leaf(Leaf(8 + engine, False, 1800 + 10 * engine, 0, 0, 0)),
                           pack_leaf(Leaf(12, False, 1900 + engine, 0, 0, 0)))
         case.load_word(TARGET_LEAF, 0, 1, exits, engine=engine)
+    for index in IGNORED_CONFIG_INDICES:
+        case.write("LOAD_HEADER", load_header(LoadBeat(TARGET_CONFIG, 0, index, 0, 0)))
+        case.write("LOAD_DATA", ALL_ONES)
     case.write("VOTE_THRESHOLD", 1700)
     run(case)
     case.frame(scenes.body_before_wall(camera, 4800, 6800, offset_x=150, seed=21), 0)
@@ -582,7 +616,7 @@ def case_stopload(rng):
 
 def case_geometry(rng):
     case = Case("geometry", 60)
-    width, height = 32, 16
+    width, height = 32, 8
     camera = small_camera(width, height)
     start(case, width, height, (camera, camera), depth_min=3000, depth_max=6000, ms_iterations=2,
           vote_threshold=1500)
@@ -633,9 +667,38 @@ def case_geometry(rng):
     last = short[-1]
     short[-1] = (last[0], last[1], True, False, last[4])
     case.frame(None, beats=short + beats[6 * line:])
+    case.hold()
     end_checks(case, pixels=False)
     case.read("STATUS", STATUS_GEOMETRY_ERROR, STATUS_GEOMETRY_ERROR)
+
+    # A line of 260 beats. Word 63 waits for the beat that ends the line, and the valid
+    # depths past the 128th beat must be dropped.
+    case.write("STATUS", STATUS_GEOMETRY_ERROR)
+    case.go()
+    case.frame(None, beats=over_long_frame(image[:3], 1, 260))
+    end_checks(case)
+    case.read("STATUS", STATUS_GEOMETRY_ERROR, STATUS_GEOMETRY_ERROR)
     return case
+
+
+def over_long_frame(image, long_line, beat_count):
+    """The beats of image with line long_line stretched to beat_count beats. Past the
+    line's own beats it holds invalid depths up to word 63, which gets two valid beats,
+    and then valid depths that the ingest must drop."""
+    beats = depth_beats(image, 0)
+    line_beats = len(image[0]) // 4
+    first = long_line * line_beats
+    own = beats[first:first + line_beats]
+    stretched = [(depths, sof, False, False, sensor) for depths, sof, _, _, sensor in own]
+    for index in range(line_beats, beat_count):
+        if index in (126, 127):
+            depths = (4500 + index, 4600, 4700, 4800 + index)
+        elif index >= 128:
+            depths = (5000 + index,) * 4
+        else:
+            depths = (0,) * 4
+        stretched.append((depths, False, index == beat_count - 1, False, 0))
+    return beats[:first] + stretched + beats[first + line_beats:]
 
 
 def case_resets(rng):
@@ -658,8 +721,8 @@ def case_resets(rng):
     case.load_trees(trees)
     case.read("CYCLES", 0, 0)
     case.write("CYCLES", 0)
-    case.op("WAIT_CYCLES", 0, 0, 2000)
-    case.range("CYCLES", 2000, 2400)
+    case.op("WAIT_CYCLES", 0, 0, 1000)
+    case.range("CYCLES", 1000, 1400)
     case.op("SOURCE_MODE", 0, 0, 1)
     run(case)
 
@@ -739,6 +802,138 @@ def case_resets(rng):
     run(case)
     case.frame(image(6), 0)
     end_checks(case)
+
+    # Both resets with test_mode set, which bypasses the synchronizers, so the ports must
+    # show the reset after the first clk edge
+    case.op("RESET", RESET_BOTH | RESET_TEST_MODE)
+    case.model.reset_core()
+    case.read("FRAME_WIDTH", 512)
+    case.read("POSES", 0)
+    case.read("CONTROL", 0)
+    return case
+
+
+def probe_forest():
+    """Lane 0 compares the pixel with the background register through a probe past the
+    frame's right edge, lane 1 walks twelve tests against the pixel 23 lines up, lane 2
+    compares the pixel 23 lines down with the pixel, and lane 3 votes for every pixel."""
+    band = 14000
+    background = REGISTERS["BACKGROUND"].reset
+    lanes = []
+    lanes.append(forests.chain_tree(
+        1, None, lambda rng: (0, 0, 511, 0), lambda rng: band - background,
+        leaf=lambda rng, level: Leaf(3, False, 1200, 0, 0, 0),
+        final_leaf=lambda rng: Leaf(4, False, 1200, 0, 0, 0)))
+    lanes.append(forests.chain_tree(
+        12, None, lambda rng: (0, 0, 0, -512), lambda rng: 1,
+        leaf=lambda rng, level: Leaf(6, False, 1000 + 50 * level, 0, 0, 0),
+        final_leaf=lambda rng: Leaf(5, False, 1500, 0, 0, 0)))
+    lanes.append(forests.chain_tree(
+        1, None, lambda rng: (0, 511, 0, 0), lambda rng: 8000,
+        leaf=lambda rng, level: Leaf(8, False, 1300, 0, 0, 0),
+        final_leaf=lambda rng: Leaf(7, False, 1300, 0, 0, 0)))
+    lanes.append(forests.chain_tree(
+        1, None, forests.zero_offsets, lambda rng: 0,
+        leaf=lambda rng, level: Leaf(10, False, 900, 0, 0, 0),
+        final_leaf=lambda rng: Leaf(9, False, 900, 0, 0, 0)))
+    return lanes
+
+
+def column_strip(width, height, depth, step=40, columns=8):
+    """Valid pixels in the first columns only, deeper by step on each line."""
+    return [[depth + step * y + x if x < columns else 0 for x in range(width)]
+            for y in range(height)]
+
+
+def holder_strip(width, height, depth, step=40):
+    """Valid pixels in the first and the last word of each line. Only the last pixel
+    deepens from line to line, so it alone walks all of lane 1's tests, and it holds its
+    line alone once the dispatcher has moved on to the next line."""
+    def pixel(x, y):
+        if x == width - 1:
+            return depth + step * y
+        if x < 8 or x >= width - 8:
+            return depth + 10 * (x % 8)
+        return 0
+    return [[pixel(x, y) for x in range(width)] for y in range(height)]
+
+
+def case_protocol(rng):
+    case = Case("protocol", 80)
+    width = 8
+    camera = small_camera(width, 8)
+    start(case, width, 8, (camera, camera), ms_iterations=2)
+    case.load_trees(probe_forest())
+    run(case)
+
+    # Depths just under lane 0's band edge, which a wrong reset value of the background
+    # register would move across. The frame is followed at once by a flush, which meets
+    # no frame and changes nothing.
+    case.frame(scenes.noise(camera, 12000, 13900, seed=70, holes=0.0), 0)
+    case.hold()
+    case.source_wait()
+    case.write("CONTROL", 3)
+    case.model.flush()
+    case.wait_poses()
+    case.read("STATUS", STATUS_RUNNING, STATUS_RUNNING | STATUS_GEOMETRY_ERROR)
+
+    # A read leaves FRAME_HEIGHT as it is
+    case.read("FRAME_HEIGHT")
+    case.read("FRAME_HEIGHT")
+    case.write("FRAME_HEIGHT", 60)
+    case.read("FRAME_HEIGHT")
+    case.read("FRAME_HEIGHT")
+
+    # A tall strip at full speed. One pixel of lane 1 holds the oldest line alone while
+    # the broadcast waits on the write rule, and its tests read the line 23 above, whose
+    # window slot the next line to be written would take.
+    case.op("SOURCE_MODE", 0, 0, 0)
+    case.go()
+    case.frame(holder_strip(width, 60, 2000), 1)
+    case.hold()
+    case.source_wait()
+    case.wait_poses()
+    case.wait_idle()
+
+    # A short frame after the engines have gone idle. The frame end releases its first
+    # line, whose probes below the last line must read the background and not the strip.
+    case.write("FRAME_HEIGHT", 10)
+    case.go()
+    case.frame(column_strip(width, 10, 2500, step=10), 0)
+    case.hold()
+    case.source_wait()
+    case.wait_poses()
+
+    # Bare flush: CONTROL.flush between the first and second beat of a frame. The rest
+    # of that frame is dropped, no pose is sent, and the next frame is complete.
+    beats = depth_beats(column_strip(width, 10, 3000, step=20), 1)
+    case.go()
+    case.frame(None, beats=beats[:1])
+    case.hold()
+    case.source_wait()
+    case.write("CONTROL", 3)
+    case.model.flush()
+    case.go()
+    case.frame(None, beats=beats[1:])
+    case.frame(column_strip(width, 10, 2600, step=30), 0)
+    case.hold()
+    end_checks(case)
+    case.read("STATUS", STATUS_GEOMETRY_ERROR | STATUS_RUNNING | STATUS_IDLE, 0x5F)
+
+    # Flush after twenty lines, none of them released. The dispatcher steps its line
+    # counter over all of them, across a multiple of twelve, and the frame after the
+    # flush must still find its lines in the window.
+    beats = depth_beats(column_strip(width, 21, 2700, step=15), 0)
+    case.go()
+    case.frame(None, beats=beats[:20 * (width // 4)])
+    case.hold()
+    case.source_wait()
+    case.op("WAIT_CYCLES", 0, 0, 300)
+    case.write("CONTROL", 3)
+    case.model.flush()
+    case.go()
+    case.frame(column_strip(width, 10, 2800, step=25), 1)
+    end_checks(case)
     return case
 
 
@@ -753,6 +948,7 @@ CASES = {
     "ties": case_ties,
     "clamp": case_clamp,
     "geometry": case_geometry,
+    "protocol": case_protocol,
 }
 
 

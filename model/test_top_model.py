@@ -180,6 +180,21 @@ def test_geometry_errors():
     assert model.status() & STATUS_GEOMETRY_ERROR
 
 
+def test_over_long_line_keeps_word_63_for_the_line_end():
+    model = plain_model()
+    model.write("FRAME_WIDTH", 8)
+    model.write("FRAME_HEIGHT", 1)
+    for index in range(260):
+        depths = (index + 1,) * 4
+        model.beat(depths, sof=index == 0, eol=index == 259, eof=index == 259)
+    assert len(model.words) == 64
+    last = model.words[-1]
+    assert (last.word, last.eol, last.eof) == (63, True, True)
+    assert last.depths == (127,) * 4 + (128,) * 4
+    assert not any(word.eol for word in model.words[:-1])
+    assert model.geometry_error and model.pixels == 1040
+
+
 def test_flush_discards_the_frame():
     model = plain_model()
     model.write("FRAME_WIDTH", 8)

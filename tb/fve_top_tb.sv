@@ -8,6 +8,8 @@ module fve_top_tb;
   localparam int POSE_SIZE = 2048;
   localparam int RESET_CLK_CYCLES = 32;
   localparam int RESET_PCLK_CYCLES = 4;
+  localparam int RESET_SETTLE = 4;           // clk edges before the synchronized reset shows at the ports
+  localparam int RESET_SETTLE_TEST = 1;      // the same with test_mode bypassing the synchronizers
   localparam real PCLK_PERIOD_NS = 5.0;
   localparam int ERROR_LIMIT = 10;
   localparam int APB_WAIT_LIMIT = 400;
@@ -32,6 +34,7 @@ module fve_top_tb;
   localparam logic [7:0] OP_MEASURE = 8'h11;
   localparam logic [7:0] OP_THROUGHPUT = 8'h12;
   localparam logic [7:0] OP_STALLS = 8'h13;
+  localparam logic [7:0] OP_WAIT_STALL = 8'h14;
 
   localparam logic [7:0] KIND_BEAT = 8'h00;
   localparam logic [7:0] KIND_HOLD = 8'h01;
@@ -77,6 +80,7 @@ module fve_top_tb;
   logic        apb_pready;
   logic        apb_pslverr;
   logic [19:0] scan_out;
+  logic        test_mode = 1'b0;
 
   fve_top dut (
     .clk          (clk),
@@ -103,7 +107,7 @@ module fve_top_tb;
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (20'd0),
     .scan_out     (scan_out)
   );
@@ -118,6 +122,7 @@ module fve_top_tb;
   bit          outputs_checked = 1'b0;
   longint      clk_cycles = 0;
   int          core_reset_cycles = 0;
+  int          reset_settle = RESET_SETTLE;
   int          pose_total = 0;
   int          pose_index = 0;
   int          pose_taken = 0;
@@ -129,6 +134,7 @@ module fve_top_tb;
   logic        held_pose_last;
   int          beat_index = 0;
   int          source_stalls = 0;
+  int          stall_run = 0;               // consecutive cycles the offered beat was refused
   int          source_mode = 0;
   bit          source_held = 1'b0;
   bit          source_go = 1'b0;
@@ -186,6 +192,10 @@ module fve_top_tb;
     if (length_ns < RESET_PCLK_CYCLES * PCLK_PERIOD_NS + 0.001) begin
       length_ns = RESET_PCLK_CYCLES * PCLK_PERIOD_NS + 0.001;
     end
+    if (kind[2]) begin
+      test_mode = 1'b1;
+      reset_settle = RESET_SETTLE_TEST;
+    end
     if (kind[0]) begin
       rst_n = 1'b0;
     end
@@ -195,6 +205,14 @@ module fve_top_tb;
     #(length_ns);
     rst_n = 1'b1;
     presetn = 1'b1;
+  endtask
+
+  // The synchronizers fill with ones while test_mode still bypasses them, so
+  // that the switch back changes no reset.
+  task automatic leave_test_mode();
+    repeat (3) @(posedge pclk);
+    test_mode = 1'b0;
+    reset_settle = RESET_SETTLE;
   endtask
 
   always @(posedge clk) begin
@@ -228,6 +246,9 @@ module fve_top_tb;
     offering = entry_kind(beat_index) == KIND_OFFER;
     if (depth_valid && !depth_ready && !offering && outputs_checked && rst_n) begin
       source_stalls++;
+      stall_run++;
+    end else begin
+      stall_run = 0;
     end
     if (taken) begin
       if (offering) begin
@@ -284,7 +305,7 @@ module fve_top_tb;
       if (pose_valid === 1'b1 && $isunknown({pose_data, pose_last})) begin
         fail("unknown pose_data or pose_last with pose_valid");
       end
-      if (core_reset_cycles >= 4 && (depth_ready !== 1'b0 || pose_valid !== 1'b0)) begin
+      if (core_reset_cycles >= reset_settle && (depth_ready !== 1'b0 || pose_valid !== 1'b0)) begin
         fail("depth_ready or pose_valid high during rst_n");
       end
       if (pose_held && rst_n) begin
@@ -645,7 +666,10 @@ module fve_top_tb;
           end
         end
         OP_RESET: begin
-          pulse_reset(int'(arg[1:0]), int'(data));
+          pulse_reset(int'(arg[2:0]), int'(data));
+          if (arg[2]) begin
+            leave_test_mode();
+          end
           if (arg[4]) begin
             source_skip = 1'b1;
           end
@@ -671,6 +695,17 @@ module fve_top_tb;
             if (data != 0 && cycles_per_pixel * 1000.0 > real'(data)) begin
               fail($sformatf("%0.3f cycles a pixel, above the limit of %0.3f",
                              cycles_per_pixel, real'(data) / 1000.0));
+            end
+          end
+        end
+        OP_WAIT_STALL: begin
+          count = 0;
+          while (stall_run < int'(data)) begin
+            @(posedge clk);
+            count++;
+            if (count > int'(mask)) begin
+              fail($sformatf("depth_ready never held a beat back for %0d cycles", data));
+              break;
             end
           end
         end
