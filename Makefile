@@ -54,11 +54,11 @@ equiv-top: $(BUILD_DIR)/fve_top/synth.v
 # SIGN-OFF COMMAND
 # Each level has its own report folder, so the two never empty each other's.
 bench-engine:
-	$(SIGNOFF) run signoff/fve_engine.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/fve_engine.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
 		--out $(BUILD_DIR)/signoff/fve_engine.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/fve_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/fve_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
 		--out $(BUILD_DIR)/signoff/fve_top.bench
 
 bench: bench-engine bench-top

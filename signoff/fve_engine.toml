@@ -84,3 +84,13 @@ reason = "the engine holds no reset synchronizer, so nothing in it depends on te
 # POWER
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "fve_dispatch"
+text = ["default: begin"]
+reason = "the dispatcher's state register holds fourteen named codes, and after reset it is only ever given one of them, so no input leads to the two unused codes of this arm"
+
+[[coverage.exclude]]
+module = "fve_xbar"
+text = ["write_age != 5'd31", "centre_age != 5'd31"]
+reason = "these ages count only while a window write or centre read waits, and the crossbar's forced access grants a write within ten cycles and a centre read within eleven, so neither age reaches its ceiling of 31 (the a_write_wait and a_centre_wait assertions watch this in every run)"

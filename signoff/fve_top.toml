@@ -189,3 +189,23 @@ sources.VSS = [
   ["M9", 328.27, 518.40], ["M9", 371.47, 518.40], ["M9", 414.67, 518.40], ["M9", 457.87, 518.40], ["M9", 501.07, 518.40],
   ["M9", 544.27, 518.40]
 ]
+
+[[coverage.exclude]]
+module = "fve_dispatch"
+text = ["default: begin"]
+reason = "the dispatcher's state register holds fourteen named codes, and after reset it is only ever given one of them, so no input leads to the two unused codes of this arm"
+
+[[coverage.exclude]]
+module = "fve_xbar"
+text = ["write_age != 5'd31", "centre_age != 5'd31"]
+reason = "these ages count only while a window write or centre read waits, and the crossbar's forced access grants a write within ten cycles and a centre read within eleven, so neither age reaches its ceiling of 31 (the a_write_wait and a_centre_wait assertions watch this in every run)"
+
+[[coverage.exclude]]
+module = "fve_meanshift_lane"
+text = ["default: begin"]
+reason = "the kernel lane's state register holds seven named codes, and after reset it is only ever given one of them, so no input leads to the unused eighth code"
+
+[[coverage.exclude]]
+module = "fve_load_rx"
+text = ["if (beat_valid && !engine_idle) begin"]
+reason = "the top sends a load beat only while run is clear, no frame is in progress and STATUS.idle shows every engine idle, and nothing can start an engine before the beat arrives, so at this level no engine receives a beat while busy (the engine testbench drives this case)"
