@@ -21,6 +21,9 @@ tools-present:
 	  command -v $$program > /dev/null || { echo "error: $$program is not installed"; exit 1; }; \
 	done
 
+# Repair settings of the engine's layout stages, in the place-and-route tool's own options
+PNR_ENGINE_SETTINGS ?= tools/engine_settings.tcl
+
 # SYNTHESIS
 # $(call synthesize,LEVEL) writes build/LEVEL/synth.v, its reports and the
 # stages that guide the equivalence check. The top reads the engine's slow
