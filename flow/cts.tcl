@@ -1,9 +1,13 @@
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_db $::env(LEVEL_DIR)/place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 source $::env(FLOW_DIR)/clock_sinks.tcl
 set block [ord::get_db_block]
@@ -51,26 +55,25 @@ if {[info exists ::env(ENGINE_PATTERN)]} {
 detailed_placement
 estimate_parasitics -placement
 set report $::env(REPORT_DIR)/cts.rpt
-report_clock_latency > $report
-report_clock_skew >> $report
+report_clock_latency -scenes slow > $report
+report_clock_skew -scenes slow >> $report
+report_clock_latency -scenes fast >> $report
+report_clock_skew -scenes fast >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 
 # TIMING REPAIR AT BOTH CORNERS
-# Setup on functional paths, with scan_en held at 0 as at placement; hold with
-# scan_en free, so that shift paths are repaired too.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_setup_and_hold $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
 report_design_area >> $report
-report_clock_latency >> $report
-report_clock_skew >> $report
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner >> $report
+  report_clock_skew -scenes $corner >> $report
+}
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report

@@ -20,7 +20,7 @@ flat_spef = $(if $(filter signoff,$(strip $(FLAT_SPEF_SOURCE))),$(SIGNOFF_OUT)/$
 flat_env = export PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) REPORT_DIR=$(3) \
 	FLAT_TOP=fve_top FLAT_BLOCK=fve_engine FLAT_BLOCK_SRAMS=fakeram_256x128 FLAT_CORNER=$(1) FLAT_MODE=$(2) \
 	FLAT_SDC=constraints/fve_top.$(2).sdc FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
-	FLAT_PARASITICS="$(4)" FLAT_BLOCK_REPORT=$(ENGINE_DIR)/reports/route_summary.rpt
+	FLAT_PARASITICS="$(4)" FLAT_BLOCK_REPORT=$(ENGINE_DIR)/reports/eco_summary.rpt
 
 # $(call flat_gate,LEVEL,SUMMARY,PENDING)
 flat_gate = python3 scripts/flow_gate.py --level $(1) --stage flat --report $(2).rpt \
@@ -35,7 +35,7 @@ flat_fresh = $(if $(filter signoff,$(strip $(FLAT_SPEF_SOURCE))),( for level in 
 	done ),true)
 
 # Every session runs and is gated before the target fails.
-flat-timing: $(FLAT_NETLISTS) $(ENGINE_DIR)/reports/route_summary.rpt
+flat-timing: $(FLAT_NETLISTS) $(ENGINE_DIR)/final.odb
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
 		for mode in $(FLAT_MODES); do \

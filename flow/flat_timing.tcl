@@ -192,7 +192,7 @@ foreach check {setup hold} delay {max min} {
 }
 
 # THE BLOCK'S OWN FIGURES
-# Its route summary after extraction, at this corner. Those come from the layout's session,
+# Its last summary after extraction, at this corner (after the ECO where it has one). Those come from the layout's session,
 # with both corners loaded and scan_en held at 0 for setup only.
 set role [dict get {SS slow FF fast} $corner]
 if {![file exists $::env(FLAT_BLOCK_REPORT)]} {
@@ -201,7 +201,7 @@ if {![file exists $::env(FLAT_BLOCK_REPORT)]} {
 set channel [open $::env(FLAT_BLOCK_REPORT)]
 set text [read $channel]
 close $channel
-set extracted [string first "detailed route, extracted" $text]
+set extracted [string last "detailed route, extracted" $text]
 if {$extracted < 0 || ![regexp -line "^\\s*$role\\s+setup WNS\\s+(\\S+)\\s+TNS\\s+\\S+\\s+hold WNS\\s+(\\S+)" \
     [string range $text $extracted end] -> own_setup own_hold]} {
   fail "no extracted $role line in $::env(FLAT_BLOCK_REPORT)"

@@ -22,13 +22,14 @@ ENGINE_GDS      ?= $(ENGINE_DIR)/final.gds
 
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,lef.tcl libraries.tcl floorplan.tcl floorplan.py layout.py scan.py grid.tcl)
 PLACE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,lef.tcl libraries.tcl global_place.tcl detail_place.tcl layout.py scan.py)
-CTS_SCRIPTS       := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl cts.tcl clock_sinks.tcl)
+CTS_SCRIPTS       := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl repair.tcl cts.tcl clock_sinks.tcl)
 HTREE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,htree.tcl htree_balance.tcl htree_taps.tcl)
-ROUTE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl route.tcl)
+ROUTE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl repair.tcl route.tcl finish.tcl)
+ECO_SCRIPTS       := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl repair.tcl eco.tcl finish.tcl)
 VIEW_SCRIPTS      := $(addprefix $(FLOW_DIR)/,kit.tcl views.tcl)
 
 # Every stage gets the level's settings and these paths in its environment.
-fve_engine_paths = NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC)
+fve_engine_paths = NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) PNR_SETTINGS=$(PNR_ENGINE_SETTINGS)
 fve_top_paths    = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) ENGINE_LEF=$(ENGINE_LEF) \
 	ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
 	ENGINE_LATENCY_FILE=$(ENGINE_DIR)/fve_engine_SS.latency GDS_BLOCKS=$(ENGINE_GDS)
@@ -78,7 +79,7 @@ $(ENGINE_DIR)/place.odb $(ENGINE_DIR)/place.def &: $(ENGINE_DIR)/place.inputs
 place-engine: $(ENGINE_DIR)/place.odb
 
 # ENGINE CLOCK TREE
-$(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/place.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(CTS_SCRIPTS) FORCE
+$(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/place.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(CTS_SCRIPTS) $(PNR_ENGINE_SETTINGS) FORCE
 	$(stamp)
 
 $(ENGINE_DIR)/cts.odb $(ENGINE_DIR)/cts.def &: $(ENGINE_DIR)/cts.inputs
@@ -87,11 +88,19 @@ $(ENGINE_DIR)/cts.odb $(ENGINE_DIR)/cts.def &: $(ENGINE_DIR)/cts.inputs
 cts-engine: $(ENGINE_DIR)/cts.odb
 
 # ENGINE ROUTING
-$(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/cts.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(ROUTE_SCRIPTS) FORCE
+# Routing ends with the detailed route; the ECO stage repairs that database on its extracted
+# parasitics, routes the changes and writes the final database.
+$(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/cts.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(ROUTE_SCRIPTS) $(PNR_ENGINE_SETTINGS) FORCE
 	$(stamp)
 
-$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef $(ENGINE_DIR)/final.v &: $(ENGINE_DIR)/route.inputs
+$(ENGINE_DIR)/5_3_detail_route.odb: $(ENGINE_DIR)/route.inputs
 	$(call step,fve_engine,5_route,$(PNR) $(FLOW_DIR)/route.tcl)
+
+$(ENGINE_DIR)/eco.inputs: $(ENGINE_DIR)/5_3_detail_route.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(ECO_SCRIPTS) $(PNR_ENGINE_SETTINGS) FORCE
+	$(stamp)
+
+$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef $(ENGINE_DIR)/final.v &: $(ENGINE_DIR)/eco.inputs
+	$(call step,fve_engine,5_4_eco,$(PNR) $(FLOW_DIR)/eco.tcl)
 
 route-engine: $(ENGINE_DIR)/final.odb
 

@@ -166,6 +166,16 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - n/a
      - n/a
      - this table
+   * - eco-1
+     - engine
+     - ECO after detailed routing
+     - d5ca272
+     - -5.03 routed; +8.46 SS, +136.83 FF after the ECO
+     - 0
+     - +36.67 SS, +4.02 FF
+     - none
+     - 15,979
+     - ``engine_closure.rst``
 
 Notes on the rows:
 
@@ -176,4 +186,5 @@ Notes on the rows:
 - top-timing-3 is the last of three iterations on the top's RTL that cut every ripple compare and adder of synthesis below about sixteen cells a cycle, with the routed engine's views read at placement.
 - ci-1 is the CI build of commit d5ca272. Its top placement failed the floorplan check, because the stitcher had not seen a synchronizer's two stages as a pair; after commit cf25ef1 the top was placed and routed again in that build, and every gate, check and equivalence of CI then passed. The flat clock check gave taps within 2.1 ps at SS and 3.4 ps at FF, an insertion delay of 542.6 ps and a skew of 56.1 ps. The top meets setup and hold after routing; the engine misses setup at SS by 68.97 ps and hold at FF by 0.72 ps. SLVT is 9.5% and 17.9% of cells, hold buffers 5.03% and 0.40% of cell area, and the engine starts at 62.0% utilization.
 - flat-1 is ``make flat-timing`` on a copy of ci-1's routed levels (their route summaries and flat clock check give ci-1's figures), with the flow's extraction of each level, at SS and FF in functional and shift mode. Its setup miss lies inside each engine copy, from the crossbar's request register into window bank 2's address. The engine timed alone with its functional constraints, one corner a session, gives the same -41.01 ps between registers at SS and the same +8.89 ps of hold at FF, so the flat copies add nothing inside. Alone, its worst paths are ports against its budgets (``load_valid`` at -75.00 ps for setup at SS, ``scan_in[3]`` at +1.24 ps for hold at FF), and the flat run replaces those by the real top paths. The worst boundary paths at SS are +97.65 ps into an engine (broadcast data) and +192.54 ps out of one (leaf valid), and at FF the worst boundary hold is +32.72 ps (leaf data into the leaf merge). Shift mode meets setup by more than 5 ns and has the same hold as functional mode. Every copy had parasitics on 99.91% of its drivers and the top on 99.80%, the rest being outputs that drive nothing (spare adder outputs, unused SRAM read bits and unloaded buffers). A session took 14 to 23 s and 2.1 GB at 8 threads.
+- eco-1 routes the engine again from ci-1's placement, with hold repaired before and after setup on LVT delay cells, the engine's repair settings and the new ECO stage on the routed database. The clock tree settings are those of ci-1. Its ECO took the setup WNS at SS from -5.03 to +8.46 ps, and the sign-off command's slack run passed on it with +0.33 ps of setup and +5.61 ps of hold. SLVT is 11.0% of cells, hold buffers 6.04% of cell area, and the mean insertion delay at SS 281.3 ps (281.7 in ci-1). The top was not routed again against it, and the flat clock check was not run. The same flow with SLVT delay cells (run eco-sl in the record) met timing too, with 26.4% SLVT.
 - Rows marked RTL 295d615 used netlists synthesized from that commit, whose RTL equals that of 97eedb6 for the engine and 6b26fee for the top.
