@@ -191,6 +191,14 @@ foreach check {setup hold} delay {max min} {
   }
 }
 
+# WORST ENDS OVER THE WHOLE HIERARCHY
+set report [open $name.paths.rpt a]
+puts $report "\nworst ends, setup and hold"
+close $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $name.paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $name.paths.rpt
+report_checks -path_delay max -group_path_count 1 -format full_clock -digits 2 >> $name.paths.rpt
+
 # THE BLOCK'S OWN FIGURES
 # Its last summary after extraction, at this corner (after the ECO where it has one). Those come from the layout's session,
 # with both corners loaded and scan_en held at 0 for setup only.
