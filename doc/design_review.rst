@@ -98,6 +98,51 @@ Second review
      - top:votes, top:ties
    * - S6
      - A scaled offset beyond 23 lines or 63 pixels has no defined result, and forest training must match the hardware.
-     - low b
-     - Each scaled component is clamped to +-63 pixels and +-23 lines efore the frame bounds; the rule is part of the model definition.
+     - low
+     - Each scaled component is clamped to +-63 pixels and +-23 lines before the frame bounds; the rule is part of the model definition.
      - engine:short, top:clamp
+
+Review of the H-tree root
+-------------------------
+
+The implementation moved the H-tree root 6.9 um east of the centre, against the plan's west shift, so that change was reviewed against the requirements and the plan alone, on paper, with the routed figures of runs ci-1 and eco-1. Delay figures marked as estimates come from hand sums on the kit's buffer tables and the routed lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The vote banks' abstract obstructs M1 to M4 only, and signal nets run 35.3 mm of M6 and 3.5 mm of M7 over them, so the script's bank detour is not needed. It lengthens each of the three branches by 20.9 um and puts the east repeater in the 16.2 um channel before the south-east engine's pins, at the first hot spot of the global-route congestion report.
+     - medium
+     - Open: count a macro as an obstacle only on the layers that it obstructs, keep repeaters in the channels between bank pairs and return the root west of the centre as planned.
+     - flat clock check (taps within 4.2 ps at SS and 5.3 ps at FF in the top run against eco-1)
+   * - H2
+     - The spine branch matches an engine branch in length and repeaters but not in layers or junction load. East minus west tap arrival is -3.9 ps at SS and +3.5 ps at FF, so no flavour swap brings the taps closer than about 3.7 ps at both corners. Tap sizing at placement estimates the tree's wires with M5's resistance.
+     - medium
+     - Open: load the spine junction like an engine junction, route the spine branch with the same share of M6 and M7 and size the junctions on global-route parasitics. The 15 ps target is met with 9.7 ps to spare.
+     - flat clock check
+   * - H3
+     - The flat clock check times ``clk`` from an ideal edge, while the constraints and the sign-off command put a BUFx4 driver on it: every tap is about 9 ps later at SS, and the insertion about 558 ps instead of 549 ps.
+     - low
+     - Open: give ``clk`` the same driver in the flat clock check. The 650 ps limit is still met.
+     - flat clock check
+   * - H4
+     - The derivation of the 55 ps reserve needs a shared trunk of at least 100 ps, but the root arrival is in no report (about 128 ps at SS, an estimate), and the top tree's residual latency mismatch to the engines (up to about 9 ps, measured only at SS) is not counted: at the insertion limit the clock alone would take 76 ps against 70.
+     - low
+     - Open: report the root arrival and both levels' mean arrivals at SS and FF, and count the residual in the derivation. Measured boundary paths keep +97.65 ps of setup and +32.72 ps of hold (flat-1).
+     - flat timing
+   * - H5
+     - The routed root net has 23.78 um on M4 and 5.54 um on M5 at the default width, under the bank row, and the rule's 0.064 um spacing is below the layers' own minimum for wide wires.
+     - low
+     - Open with H1; the specification now states the spacing that governs.
+     - none yet
+   * - H6
+     - The specification gave a 247.32 um engine, a 564.84 um die, 22.7 um bank channels and 193.7 um bar halves, against 258.12, 586.44, 24.79 and 199.08 um in the build.
+     - medium
+     - Fixed: the specification gives the built figures and names the run.
+     - run eco-1
+

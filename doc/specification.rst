@@ -210,9 +210,9 @@ Top ports carry the budgets of the requirements: ``depth_*`` and ``pose_*`` 320 
 Floorplan
 ---------
 
-Engine. The side is the square root of the cell and macro area over 0.63, plus one row of core margin on every side, rounded up to a whole number of 2.16 um steps plus 1.08 um, so that a whole number of rows fits and mirrored copies keep their pins on track: 247.32 um at LANES = 4. The twelve window banks stand in the middle as two rows of three back-to-back pairs (R0 and MY), with the crossbar slices in the 13.17 um channels between the pairs' pin edges and a 10.8 um gap between the rows. Each lane's node and leaf SRAMs face each other (node MY, leaf R0) in columns on the west and east sides, with the lane's logic between their pins. A strip about 66 um deep along the north edge holds the broadcast receiver, dispatcher and leaf transmitter. Broadcast, load and reset pins are on the north edge (M5) and leaf, status and scan pins on the east edge (M4), from 4 um off the north-east corner, on every fourth track; ``clk`` is at the north midpoint. The copies are drawn R0 (SW), MY (SE), MX (NW) and R180 (NE), so every copy's pins face the centre.
+Engine. The side is the square root of the cell and macro area over 0.63, plus one row of core margin on every side, rounded up to a whole number of 2.16 um steps plus 1.08 um, so that a whole number of rows fits and mirrored copies keep their pins on track: 258.12 um at LANES = 4 with the synthesized netlist of the frozen RTL (run eco-1). The twelve window banks stand in the middle as two rows of three back-to-back pairs (R0 and MY), with the crossbar slices in the 13.17 um channels between the pairs' pin edges and a 10.8 um gap between the rows. Each lane's node and leaf SRAMs face each other (node MY, leaf R0) in columns on the west and east sides, with the lane's logic between their pins. A strip about 66 um deep along the north edge holds the broadcast receiver, dispatcher and leaf transmitter. Broadcast, load and reset pins are on the north edge (M5) and leaf, status and scan pins on the east edge (M4), from 4 um off the north-east corner, on every fourth track; ``clk`` is at the north midpoint. The copies are drawn R0 (SW), MY (SE), MX (NW) and R180 (NE), so every copy's pins face the centre.
 
-Top. The die is two engines plus the 70.2 um spine, 564.84 um square, with the engines flush with the die corners. The keep-out for the thermal and process monitor, 24 x 24 um, is centred 60 um west of the die centre on the horizontal bar, as a placement blockage and obstructions on M1 to M7 with the rows cut under it. The eight vote banks stand as four back-to-back pairs centred on the east arm, with 22.7 um channels. Depth pins are on the west edge, pose pins on the east, APB on the north, and scan, resets and test controls on the south, each group centred on its arm, with ``clk`` at the south midpoint.
+Top. The die is two engines plus the 70.2 um spine, 586.44 um square, with the engines flush with the die corners. The keep-out for the thermal and process monitor, 24 x 24 um, is centred 60 um west of the die centre on the horizontal bar, as a placement blockage and obstructions on M1 to M7 with the rows cut under it. The eight vote banks stand as four back-to-back pairs centred on the east arm, with 24.79 um channels. Depth pins are on the west edge, pose pins on the east, APB on the north, and scan, resets and test controls on the south, each group centred on its arm, with ``clk`` at the south midpoint.
 
 Power grid. The engine has M1 and M2 rails at 0.54 um, M3 straps 0.018 um wide every 10.8 um, M5 straps 0.12 um every 5.4 um and M6 straps 0.288 um every 5.4 um, which are also its supply pins. The top adds M7 straps 0.544 um wide every 21.6 um and an M8 and M9 mesh of 1.6 um every 21.6 um, reaching the engines through M6 to M7 vias. Only M8 and M9 cross the keep-out. The grid is fed at bumps on a 43.2 um grid for each rail, VDD and VSS in a checkerboard.
 
@@ -224,10 +224,10 @@ Trial synthesis at LANES = 4 gives about 67,600 cells an engine (about 8,900 a l
 Clocking
 --------
 
-``clk`` enters at the midpoint of the south edge. Our own script builds the H-tree from it: a trunk up the south arm to the root, a bar along the horizontal spine, and five taps, one beside each engine's clock pin and one for the spine. The script finds the engines, the keep-out and the vote banks by query, places its buffers in the spine and fixes them. The wires run on M6 and M7 under a non-default rule of 0.16 um width and 0.064 um spacing; the kit's width table has no legal width at double the minimum, so the next legal width is used.
+``clk`` enters at the midpoint of the south edge. Our own script builds the H-tree from it: a trunk up the south arm to the root, a bar along the horizontal spine, and five taps, one beside each engine's clock pin and one for the spine. The script finds the engines, the keep-out and the vote banks by query, places its buffers in the spine and fixes them. The wires run on M6 and M7 under a non-default rule of 0.16 um width, since the kit's width table has no legal width at double the minimum. The rule's 0.064 um spacing is below the layers' own 0.072 um minimum for wires of that width, which therefore governs.
 
-- The keep-out forces the west half of the bar around it. The vote banks block M6 and M7 over the east arm for the router too, so the script treats them as an obstacle in the same way, and the east half detours further than the west. The root therefore sits 6.9 um east of the centre, not west as first planned, and both halves are 193.7 um long in two spans each.
-- The spine tap sits in the north arm, on a branch as long as an engine branch and with the same number of repeaters, so wire and cell delay keep the same proportion at both corners. A tap's arrival is measured at the output of its tap buffer.
+- The keep-out forces the west half of the bar around it. The script also treats the vote banks as an obstacle on M6 and M7, so the east half detours further than the west. The root therefore sits 6.9 um east of the centre, not west as first planned, and both halves are 199.08 um long in two spans each. The banks' abstract obstructs only M1 to M4, so the east detour is not needed, and parts of the root net run on M4 and M5 under the bank row (review H1 and H5, open).
+- The spine tap sits in the north arm, on a branch as long as an engine branch and with the same number of repeaters. Its layers and its junction's load differ from an engine branch's, so the taps do not track exactly across corners (review H2, open), and the trim after routing closes the rest. A tap's arrival is measured at the output of its tap buffer.
 - After routing, tap buffers are swapped between threshold voltages of equal footprint, on extracted parasitics, to bring the five arrivals together.
 - Each engine builds its own tree from its ``clk`` pin. The SRAM clock pins are taken off before the tree is built and each is put back on a leaf buffer of its own beside the pin, as a sibling of the nearest register leaf.
 - The top's own tree hangs below the spine tap. Its latency target is the engine's mean insertion delay at SS from the engine's timing view, reached with delay buffers next to the spine tap.
