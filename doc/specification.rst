@@ -131,7 +131,7 @@ The crossbar joins 2 x LANES probe ports to the twelve banks. Each bank serves o
 Engine boundary
 ~~~~~~~~~~~~~~~
 
-- The engine registers ``rst_n`` once more before it fans out. Its port input registers take a transfer in the first cycle after reset. ``status_idle`` is 1 during and right after reset. Its ``rst_n`` must stay low for at least 30 ``clk`` cycles, which the top's reset rule gives it. Some pipeline registers (the crossbar's request slots, the lanes' walk flags and ages) take their reset values only after several reset cycles, so a shorter reset is not supported.
+- The engine registers ``rst_n`` once more before it fans out. Its port input registers take a transfer in the first cycle after reset. ``status_idle`` is 1 during and right after reset. Its ``rst_n`` must stay low for at least 32 ``clk`` cycles, as the top's reset rule gives it. The engine testbench applies resets of 32 and 40 cycles, and a shorter reset is not supported.
 - A frame ends at a word with the last-word-of-frame bit or the flush bit. The engine reads neither the first-word bit, the valid flags (validity is a depth other than 0) nor the reserved bits.
 - ``bcast_credit`` pulses when a word leaves the FIFO for the window's write register.
 - A flush word ends the frame in progress. Lines already read by the dispatcher are classified and give votes, a partial line is abandoned and the line counter moves on, and the marker carries the flush bit. A flush word outside a frame gives a marker with the flush bit and no votes.
