@@ -177,6 +177,47 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 15,979
      - ``engine_closure.rst``
 
+   * - so-engine-1
+     - engine
+     - sign-off run
+     - d5ca272
+     - -74.72 SS (sign-off)
+     - -1,919
+     - +2.12 FF
+     - n/a
+     - 15,151
+     - ``signoff_first_pass.rst``
+   * - so-top-1
+     - top
+     - sign-off run, stopped in DRC
+     - d5ca272
+     - met (36 of 36 slack items)
+     - 0
+     - met
+     - n/a
+     - n/a
+     - ``signoff_first_pass.rst``
+   * - flow-2
+     - both
+     - detailed routing, views, GDS
+     - d459bff
+     - engine as eco-1; top +25.66 placed, +9.42 SS, +172.11 FF routed
+     - 0
+     - top +27.56 SS, +10.28 FF
+     - none
+     - top 10,299
+     - this table
+   * - flat-2
+     - both, flat
+     - flat timing
+     - d459bff
+     - -8.15 SS, +162.16 FF (functional)
+     - -21
+     - +27.56 SS, +10.28 FF
+     - n/a
+     - n/a
+     - this table
+
 Notes on the rows:
 
 - trial-1 placed the first trial netlists with ``repair_design`` only and no timing repair. The worst paths were deep logic and fan-out inside the lanes and from the crossbar into them.
@@ -188,3 +229,7 @@ Notes on the rows:
 - flat-1 is ``make flat-timing`` on a copy of ci-1's routed levels (their route summaries and flat clock check give ci-1's figures), with the flow's extraction of each level, at SS and FF in functional and shift mode. Its setup miss lies inside each engine copy, from the crossbar's request register into window bank 2's address. The engine timed alone with its functional constraints, one corner a session, gives the same -41.01 ps between registers at SS and the same +8.89 ps of hold at FF, so the flat copies add nothing inside. Alone, its worst paths are ports against its budgets (``load_valid`` at -75.00 ps for setup at SS, ``scan_in[3]`` at +1.24 ps for hold at FF), and the flat run replaces those by the real top paths. The worst boundary paths at SS are +97.65 ps into an engine (broadcast data) and +192.54 ps out of one (leaf valid), and at FF the worst boundary hold is +32.72 ps (leaf data into the leaf merge). Shift mode meets setup by more than 5 ns and has the same hold as functional mode. Every copy had parasitics on 99.91% of its drivers and the top on 99.80%, the rest being outputs that drive nothing (spare adder outputs, unused SRAM read bits and unloaded buffers). A session took 14 to 23 s and 2.1 GB at 8 threads.
 - eco-1 routes the engine again from ci-1's placement, with hold repaired before and after setup on LVT delay cells, the engine's repair settings and the new ECO stage on the routed database. The clock tree settings are those of ci-1. Its ECO took the setup WNS at SS from -5.03 to +8.46 ps, and the sign-off command's slack run passed on it with +0.33 ps of setup and +5.61 ps of hold. SLVT is 11.0% of cells, hold buffers 6.04% of cell area, and the mean insertion delay at SS 281.3 ps (281.7 in ci-1). The top was not routed again against it, and the flat clock check was not run. The same flow with SLVT delay cells (run eco-sl in the record) met timing too, with 26.4% SLVT.
 - Rows marked RTL 295d615 used netlists synthesized from that commit, whose RTL equals that of 97eedb6 for the engine and 6b26fee for the top.
+- so-engine-1 and so-top-1 are the sign-off command's first full runs, on ci-1's layouts. The record gives their failures and the fixes that followed: port paths padded with slow hold buffers, fillers with no supply net, H-tree nets named like their buffers, and mirrored engines misplaced in the top's GDS.
+- flow-2 is the whole flow in one build after those fixes, at commit 1ab58eb and its successors up to the H-tree names and the GDS merge: the engine's stages reproduced eco-1's databases, and the top was synthesized, placed and routed again against eco-1's views. The flat clock check gave taps within 4.2 ps at SS and 5.3 ps at FF, an insertion delay of 549.0 ps at SS and 341.2 ps at FF, and a skew of 63.1 ps and 41.8 ps. SLVT is 11.0% of the top's cells and hold buffers 0.52% of its cell area; the engine's figures are eco-1's.
+- flat-2 is ``make flat-timing`` on flow-2. The engines' worst inner path keeps +17.76 ps at SS. The only miss, -8.15 ps on ``pose_ready`` into the pose output register, comes from the reference of the top's port budgets, which the flat session takes from the mean arrival over every register, engines included; the top timed alone meets these paths.
+
