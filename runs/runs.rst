@@ -230,6 +230,6 @@ Notes on the rows:
 - eco-1 routes the engine again from ci-1's placement, with hold repaired before and after setup on LVT delay cells, the engine's repair settings and the new ECO stage on the routed database. The clock tree settings are those of ci-1. Its ECO took the setup WNS at SS from -5.03 to +8.46 ps, and the sign-off command's slack run passed on it with +0.33 ps of setup and +5.61 ps of hold. SLVT is 11.0% of cells, hold buffers 6.04% of cell area, and the mean insertion delay at SS 281.3 ps (281.7 in ci-1). The top was not routed again against it, and the flat clock check was not run. The same flow with SLVT delay cells (run eco-sl in the record) met timing too, with 26.4% SLVT.
 - Rows marked RTL 295d615 used netlists synthesized from that commit, whose RTL equals that of 97eedb6 for the engine and 6b26fee for the top.
 - so-engine-1 and so-top-1 are the sign-off command's first full runs, on ci-1's layouts. The record gives their failures and the fixes that followed: port paths padded with slow hold buffers, fillers with no supply net, H-tree nets named like their buffers, and mirrored engines misplaced in the top's GDS.
-- flow-2 is the whole flow in one build after those fixes, at commit 1ab58eb and its successors up to the H-tree names and the GDS merge: the engine's stages reproduced eco-1's databases, and the top was synthesized, placed and routed again against eco-1's views. The flat clock check gave taps within 4.2 ps at SS and 5.3 ps at FF, an insertion delay of 549.0 ps at SS and 341.2 ps at FF, and a skew of 63.1 ps and 41.8 ps. SLVT is 11.0% of the top's cells and hold buffers 0.52% of its cell area; the engine's figures are eco-1's.
+- flow-2 is the whole flow of commit 1ab58eb in one build, after those fixes: the engine's stages reproduced eco-1's databases, and the top was synthesized, placed and routed again against eco-1's views. The flat clock check gave taps within 4.2 ps at SS and 5.3 ps at FF, an insertion delay of 549.0 ps at SS and 341.2 ps at FF, and a skew of 63.1 ps and 41.8 ps. SLVT is 11.0% of the top's cells and hold buffers 0.52% of its cell area; the engine's figures are eco-1's.
 - flat-2 is ``make flat-timing`` on flow-2. The engines' worst inner path keeps +17.76 ps at SS. The only miss, -8.15 ps on ``pose_ready`` into the pose output register, comes from the reference of the top's port budgets, which the flat session takes from the mean arrival over every register, engines included; the top timed alone meets these paths.
 
