@@ -1,0 +1,22 @@
+name,figure,value
+fve_engine,bench_collide_conflicts,141460
+fve_engine,bench_collide_cycles_per_pixel,28.31
+fve_engine,bench_conflicts,180561
+fve_engine,bench_conflicts_per_pixel,11.146
+fve_engine,bench_cycles_per_pixel,14.96
+fve_engine,bench_ideal_cycles_per_pixel,12
+fve_engine,bench_loop_cycles,10
+fve_engine,bench_short_conflicts,2225
+fve_engine,bench_short_cycles_per_pixel,12.34
+fve_engine,cell_area_um2,15688.1
+fve_engine,core_area_um2,66347.5
+fve_engine,die_area_um2,66625.9
+fve_engine,excepted_endpoints,0
+fve_engine,exceptions,2
+fve_engine,hold_slack_ns,0.005607
+fve_engine,period_ns,0.714
+fve_engine,power_mw,172.18
+fve_engine,setup_slack_ns,0.00033
+fve_engine,synth_cells,67936
+fve_engine,timed_endpoints,101510
+fve_engine,wire_length_um,1.01613e+06
