@@ -229,6 +229,17 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 15,688
      - this table
 
+   * - so-top-2
+     - top
+     - sign-off run, ended by memory after power
+     - d459bff
+     - +9.5 SS, +168.5 FF (sign-off)
+     - 0
+     - +27.2 SS, +10.4 FF
+     - n/a
+     - n/a
+     - this table
+
 Notes on the rows:
 
 - trial-1 placed the first trial netlists with ``repair_design`` only and no timing repair. The worst paths were deep logic and fan-out inside the lanes and from the crossbar into them.
@@ -244,4 +255,5 @@ Notes on the rows:
 - flow-2 is the whole flow of commit 1ab58eb in one build, after those fixes: the engine's stages reproduced eco-1's databases, and the top was synthesized, placed and routed again against eco-1's views. The flat clock check gave taps within 4.2 ps at SS and 5.3 ps at FF, an insertion delay of 549.0 ps at SS and 341.2 ps at FF, and a skew of 63.1 ps and 41.8 ps. SLVT is 11.0% of the top's cells and hold buffers 0.52% of its cell area; the engine's figures are eco-1's.
 - flat-2 is ``make flat-timing`` on flow-2. The engines' worst inner path keeps +17.76 ps at SS. The only miss, -8.15 ps on ``pose_ready`` into the pose output register, comes from the reference of the top's port budgets, which the flat session takes from the mean arrival over every register, engines included; the top timed alone meets these paths.
 - so-engine-2 is ``signoff run signoff/fve_engine.toml -j 4 --record`` on flow-2's engine (eco-1's databases), in 51 minutes. Verdict SIGNOFF PASS: 28 checks passed and frozen, antenna, rebuilt, levels, faults and record (first recording) had nothing to judge. Its figures: setup +0.33 ps at SS and hold +5.61 ps at FF in functional mode, shift met by more than 5 ns; clock latency 291.6 ps at SS, skew 50.7 ps, port skew 16.8 ps, clock slew 29.6 ps; static IR drop 0.91% (6.39 mV, limit 1%); DRC and LVS clean (DRC on a sample of the die's windows); coverage 100% of lines and 99.73% of branches; mutants 27 of 30 and 17 of 20; power 172.2 mW on the workload. The run wrote the engine's rows of ``runs/signoff.csv``.
+- so-top-2 is ``signoff run signoff/fve_top.toml -j 4 --record`` on flow-2's top. The machine ran out of memory 53 minutes in, while a CI run shared it, and the run was killed after its power check. Of the 21 checks that ended, crossings failed (the reset entry, listed in ``signoff/pending``) and every other passed: lock, size, structure, design, equivalence and rtl, bench (workload 15.31 cycles a pixel), coverage (100% of lines and 99.41% of branches), placement, gate-level simulation, mutants (26 of 30 and 18 of 20; the equivalence proofs of the survivors were killed by the memory limit too), grid, parasitics, electrical, slack (setup +9.5 ps at SS and +168.5 ps at FF, hold +27.2 ps and +10.4 ps, by the engine's timing views), corners and power.
 
