@@ -256,4 +256,5 @@ Notes on the rows:
 - flat-2 is ``make flat-timing`` on flow-2. The engines' worst inner path keeps +17.76 ps at SS. The only miss, -8.15 ps on ``pose_ready`` into the pose output register, comes from the reference of the top's port budgets, which the flat session takes from the mean arrival over every register, engines included; the top timed alone meets these paths.
 - so-engine-2 is ``signoff run signoff/fve_engine.toml -j 4 --record`` on flow-2's engine (eco-1's databases), in 51 minutes. Verdict SIGNOFF PASS: 28 checks passed and frozen, antenna, rebuilt, levels, faults and record (first recording) had nothing to judge. Its figures: setup +0.33 ps at SS and hold +5.61 ps at FF in functional mode, shift met by more than 5 ns; clock latency 291.6 ps at SS, skew 50.7 ps, port skew 16.8 ps, clock slew 29.6 ps; static IR drop 0.91% (6.39 mV, limit 1%); DRC and LVS clean (DRC on a sample of the die's windows); coverage 100% of lines and 99.73% of branches; mutants 27 of 30 and 17 of 20; power 172.2 mW on the workload. The run wrote the engine's rows of ``runs/signoff.csv``.
 - so-top-2 is ``signoff run signoff/fve_top.toml -j 4 --record`` on flow-2's top. The machine ran out of memory 53 minutes in, while a CI run shared it, and the run was killed after its power check. Of the 21 checks that ended, crossings failed (the reset entry, listed in ``signoff/pending``) and every other passed: lock, size, structure, design, equivalence and rtl, bench (workload 15.31 cycles a pixel), coverage (100% of lines and 99.41% of branches), placement, gate-level simulation, mutants (26 of 30 and 18 of 20; the equivalence proofs of the survivors were killed by the memory limit too), grid, parasitics, electrical, slack (setup +9.5 ps at SS and +168.5 ps at FF, hold +27.2 ps and +10.4 ps, by the engine's timing views), corners and power.
+- so-top-3 ran the checks that so-top-2 had not reached (``--only`` with its own folder). LVS, clocks, constrained, sdc, exceptions, macros and routing passed. IR drop failed: 10.90% on VDD and 10.53% on VSS against 2%, worst at ``u_engine2``. DRC had run 527 of the top's 697 windows when the session's time ran out and gave no result; levels, goals and record were not reached.
 
