@@ -214,7 +214,7 @@ Engine. The side is the square root of the cell and macro area over 0.63, plus o
 
 Top. The die is two engines plus the 70.2 um spine, 586.44 um square, with the engines flush with the die corners. The keep-out for the thermal and process monitor, 24 x 24 um, is centred 60 um west of the die centre on the horizontal bar, as a placement blockage and obstructions on M1 to M7 with the rows cut under it. The eight vote banks stand as four back-to-back pairs centred on the east arm, with 24.79 um channels. Depth pins are on the west edge, pose pins on the east, APB on the north, and scan, resets and test controls on the south, each group centred on its arm, with ``clk`` at the south midpoint.
 
-Power grid. The engine has M1 and M2 rails at 0.54 um, M3 straps 0.018 um wide every 10.8 um, M5 straps 0.12 um every 5.4 um and M6 straps 0.288 um every 5.4 um, which are also its supply pins. The top adds M7 straps 0.544 um wide every 21.6 um and an M8 and M9 mesh of 1.6 um every 21.6 um, reaching the engines through M6 to M7 vias. Only M8 and M9 cross the keep-out. The grid is fed at bumps on a 43.2 um grid for each rail, VDD and VSS in a checkerboard.
+Power grid. The engine has M1 and M2 rails at 0.54 um, M3 straps 0.018 um wide every 10.8 um, M5 straps 0.12 um every 5.4 um and M6 straps 0.288 um every 5.4 um, which are also its supply pins. The top adds M7 straps 0.544 um wide every 21.6 um and an M8 and M9 mesh of 2.0 um straps every 10.8 um (the widest strap that the rules allow, on the tightest pitch with 1.0 um spacing, since these layers carry only power), reaching the engines through M6 to M7 vias. Only M8 and M9 cross the keep-out. The grid is fed at bumps on a 43.2 um grid for each rail, VDD and VSS in a checkerboard; each bump is a 16 um pad over one M9 strap of its own net. The engine's abstract gives each supply strap as segments of one top M7 pitch (21.6 um), cut between the top's straps, so that the top's drop analysis, which takes a block's current at the centre of each supply shape, spreads the engine's current along its straps; with whole straps it would place all of an engine's current on the straps' midpoints.
 
 Sizes
 -----

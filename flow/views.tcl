@@ -29,6 +29,45 @@ close $latency
 puts "mean insertion delay at $corner [exec cat $::env(LEVEL_DIR)/${name}_$corner.latency] ps"
 
 # ABSTRACT
+# Each supply strap is written as segments of one M7 pitch of the top grid (21.6 um), so
+# that the top's drop analysis, which takes a block's current at the centre of each of its
+# supply shapes, spreads the engine's current along its straps as its cells draw it, instead
+# of placing all of it at the straps' midpoints. The metal is the same. The cuts lie at
+# 12.27 um + k x 21.6 um from the block's west edge, which is between the top's VDD and VSS
+# M7 straps in both of the engines' orientations, so that no strap crosses a cut.
+proc segment_supply_pins {block first pitch} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set segmented [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+          lassign $box layer x1 y1 x2 y2
+          set cuts {}
+          if {$x2 - $x1 > $y2 - $y1} {
+            for {set cut [expr {round($first * $dbu)}]} {$cut < $x2} {incr cut [expr {round($pitch * $dbu)}]} {
+              if {$cut > $x1} { lappend cuts $cut }
+            }
+          }
+          set start $x1
+          foreach cut [concat $cuts $x2] {
+            odb::dbBox_create $segmented $layer $start $y1 $cut $y2
+            set start $cut
+          }
+        }
+        $segmented setPlacementStatus $status
+      }
+    }
+  }
+}
+
 if {$corner eq "SS"} {
+  segment_supply_pins [ord::get_db_block] 12.27 21.6
   write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/$name.lef
 }
