@@ -45,8 +45,15 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set apb_clock [at_mean_arrival pclk]
+# Flat timing across both levels names the registers that the top alone picks, since a mean
+# over the flat design would take in every engine register as well.
+if {[info exists ::flat_reference_pins]} {
+  set core_clock [list -clock clk -reference_pin [dict get $::flat_reference_pins clk]]
+  set apb_clock [list -clock pclk -reference_pin [dict get $::flat_reference_pins pclk]]
+} else {
+  set core_clock [at_mean_arrival clk]
+  set apb_clock [at_mean_arrival pclk]
+}
 
 # Scan bits 0 to 15 pass to the engines, 16 to 18 are the top's clk chains and 19 its pclk chain
 set core_scan_in {}

@@ -43,6 +43,10 @@ flat-timing: $(FLAT_NETLISTS) $(ENGINE_DIR)/final.odb
 			$(flat_fresh) || { status=1; continue; }; \
 			( $(call flat_env,$$corner,$$mode,$(TOP_DIR)/reports,$(call flat_spef,fve_top,$$corner) \
 				fve_engine=$(call flat_spef,fve_engine,$$corner)) && \
+				export FLAT_REFERENCE=$(TOP_DIR)/reports/$$name.reference.tsv && rm -f $$FLAT_REFERENCE && \
+				FLAT_REFERENCE_PASS=1 FLAT_BLOCK_LIB=$(ENGINE_DIR)/fve_engine_$$corner.lib \
+				FLAT_TOP_NETLIST=$(TOP_DIR)/final.v FLAT_TOP_PARASITICS=$(call flat_spef,fve_top,$$corner) \
+				$(PNR) $(FLOW_DIR)/flat_timing.tcl > $(TOP_DIR)/logs/$$name.reference.log 2>&1 && \
 				$(PNR) $(FLOW_DIR)/flat_timing.tcl > $(TOP_DIR)/logs/$$name.log 2>&1 ) \
 				|| { grep -v '^read ' $(TOP_DIR)/logs/$$name.log | tail -n 20; status=1; continue; }; \
 			grep -E '^(slack|block|session)' $(TOP_DIR)/reports/$$name.rpt; \
@@ -74,12 +78,23 @@ flat-timing-bad: $(FLAT_NETLISTS) $(ENGINE_DIR)/final.spef $(TOP_DIR)/final.spef
 		> $(TESTS_DIR)/flat/unparsed.log 2>&1
 	$(call flat_failure,unparsed)
 
+	$(call flat_env,SS,func,$(TESTS_DIR)/flat,) && FLAT_REFERENCE=$(TESTS_DIR)/flat/reference.tsv FLAT_REFERENCE_PASS=1 \
+		FLAT_BLOCK_LIB=$(ENGINE_DIR)/fve_engine_SS.lib FLAT_TOP_NETLIST=$(TOP_DIR)/final.v \
+		FLAT_TOP_PARASITICS=$(TOP_DIR)/final.spef $(PNR) $(FLOW_DIR)/flat_timing.tcl > $(TESTS_DIR)/flat/reference.log 2>&1
+	sed 's/\t.*/\tu_absent_register\/CLK/' $(TESTS_DIR)/flat/reference.tsv > $(TESTS_DIR)/flat/absent_reference.tsv
+	! { $(call flat_env,SS,func,$(TESTS_DIR)/flat,$(TOP_DIR)/final.spef fve_engine=$(ENGINE_DIR)/final.spef) && \
+		FLAT_REFERENCE=$(TESTS_DIR)/flat/absent_reference.tsv $(PNR) $(FLOW_DIR)/flat_timing.tcl; } \
+		> $(TESTS_DIR)/flat/absent_reference.log 2>&1
+	$(call flat_failure,absent_reference)
+
 	! { $(call flat_env,SS,func,$(TESTS_DIR)/flat,$(TOP_DIR)/final.spef fve_engine=$(ENGINE_DIR)/final.spef \
-		u_engine2=$(TESTS_DIR)/flat/absent.spef) && $(PNR) $(FLOW_DIR)/flat_timing.tcl; } > $(TESTS_DIR)/flat/missing_spef.log 2>&1
+		u_engine2=$(TESTS_DIR)/flat/absent.spef) && FLAT_REFERENCE=$(TESTS_DIR)/flat/reference.tsv \
+		$(PNR) $(FLOW_DIR)/flat_timing.tcl; } > $(TESTS_DIR)/flat/missing_spef.log 2>&1
 	$(call flat_failure,missing_spef)
 
 	sed '/^\*END/q' $(ENGINE_DIR)/final.spef > $(TESTS_DIR)/flat/short.spef
 	$(call flat_env,SS,func,$(TESTS_DIR)/flat,$(TOP_DIR)/final.spef fve_engine=$(ENGINE_DIR)/final.spef \
-		u_engine2=$(TESTS_DIR)/flat/short.spef) && $(PNR) $(FLOW_DIR)/flat_timing.tcl > $(TESTS_DIR)/flat/short_spef_session.log 2>&1
+		u_engine2=$(TESTS_DIR)/flat/short.spef) && FLAT_REFERENCE=$(TESTS_DIR)/flat/reference.tsv \
+		$(PNR) $(FLOW_DIR)/flat_timing.tcl > $(TESTS_DIR)/flat/short_spef_session.log 2>&1
 	! $(call flat_gate,fve_top,$(TESTS_DIR)/flat/flat_SS_func,signoff/pending) > $(TESTS_DIR)/flat/short_spef.log 2>&1
 	$(call flat_failure,short_spef)

@@ -13,6 +13,45 @@ proc fail {text} {
   exit 1
 }
 
+# PORT REFERENCE
+# The top's port budgets count from the register nearest the mean clock arrival over the top's
+# own registers, as in the top's own timing, where each engine is one cell. Flat, that mean
+# would take in every engine register too. So a first session of the top alone, with the
+# engine's view of this corner, records the registers that the top's constraints pick, and
+# the flat session names them.
+if {[info exists ::env(FLAT_REFERENCE_PASS)]} {
+  foreach lib [concat [kit_libraries $corner] $::env(FLAT_MACRO_LIBS) $::env(FLAT_BLOCK_LIB)] {
+    read_liberty $lib
+  }
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design $top
+  read_spef $::env(FLAT_TOP_PARASITICS)
+  set ::clock_tree_built 1
+  source $::env(FLAT_SDC)
+  # The same call as the SDC's, in the same session, picks the same register.
+  set channel [open $::env(FLAT_REFERENCE) w]
+  foreach clock {clk pclk} {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      close $channel
+      fail "the top's constraints pick no reference register for $clock"
+    }
+    puts $channel "$clock\t[get_full_name [lindex $words $at+1]]"
+  }
+  close $channel
+  puts "reference registers of $top at $corner, $mode: [exec cat $::env(FLAT_REFERENCE)]"
+  exit 0
+}
+if {![file exists $::env(FLAT_REFERENCE)]} {
+  fail "the reference registers $::env(FLAT_REFERENCE) are missing"
+}
+set ::flat_reference_pins {}
+foreach line [split [string trim [exec cat $::env(FLAT_REFERENCE)]] \n] {
+  lassign [split $line \t] clock pin_name
+  dict set ::flat_reference_pins $clock $pin_name
+}
+
 # ONE CORNER
 foreach lib [concat [kit_libraries $corner] $::env(FLAT_MACRO_LIBS)] {
   read_liberty $lib
@@ -123,9 +162,16 @@ foreach copy $copy_names {
 }
 
 # CONSTRAINTS
-# The mode's SDC of the top, with the tree built: its port budgets then count from the mean
-# arrival at every register of the flat design, the engines' included.
+# The mode's SDC of the top, with the tree built: its port budgets count from the registers
+# that the first session recorded.
 set ::clock_tree_built 1
+dict for {clock pin_name} $::flat_reference_pins {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    fail "the reference register pin $pin_name of $clock is not in the flat design"
+  }
+  dict set ::flat_reference_pins $clock $pin
+}
 source $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
