@@ -240,6 +240,38 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - n/a
      - this table
 
+   * - flow-3
+     - top
+     - detailed routing, GDS
+     - e75b088
+     - +25.37 placed, +15.72 SS, +169.99 FF routed
+     - 0
+     - +29.21 SS, +4.76 FF
+     - none
+     - 10,436
+     - this table
+   * - flat-3
+     - both, flat
+     - flat timing
+     - e75b088
+     - +15.06 SS, +169.84 FF (functional)
+     - 0
+     - +29.21 SS, +4.72 FF
+     - n/a
+     - n/a
+     - this table
+
+   * - so-top-4
+     - top
+     - sign-off run, all checks; FAIL on three stale open rows
+     - e75b088
+     - +13.56 SS, +165.59 FF (sign-off)
+     - 0
+     - +29.00 SS, +1.00 FF
+     - n/a
+     - 10,149
+     - ``signoff_top.rst``
+
 Notes on the rows:
 
 - trial-1 placed the first trial netlists with ``repair_design`` only and no timing repair. The worst paths were deep logic and fan-out inside the lanes and from the crossbar into them.
@@ -257,4 +289,7 @@ Notes on the rows:
 - so-engine-2 is ``signoff run signoff/fve_engine.toml -j 4 --record`` on flow-2's engine (eco-1's databases), in 51 minutes. Verdict SIGNOFF PASS: 28 checks passed and frozen, antenna, rebuilt, levels, faults and record (first recording) had nothing to judge. Its figures: setup +0.33 ps at SS and hold +5.61 ps at FF in functional mode, shift met by more than 5 ns; clock latency 291.6 ps at SS, skew 50.7 ps, port skew 16.8 ps, clock slew 29.6 ps; static IR drop 0.91% (6.39 mV, limit 1%); DRC and LVS clean (DRC on a sample of the die's windows); coverage 100% of lines and 99.73% of branches; mutants 27 of 30 and 17 of 20; power 172.2 mW on the workload. The run wrote the engine's rows of ``runs/signoff.csv``.
 - so-top-2 is ``signoff run signoff/fve_top.toml -j 4 --record`` on flow-2's top. The machine ran out of memory 53 minutes in, while a CI run shared it, and the run was killed after its power check. Of the 21 checks that ended, crossings failed (the reset entry, listed in ``signoff/pending``) and every other passed: lock, size, structure, design, equivalence and rtl, bench (workload 15.31 cycles a pixel), coverage (100% of lines and 99.41% of branches), placement, gate-level simulation, mutants (26 of 30 and 18 of 20; the equivalence proofs of the survivors were killed by the memory limit too), grid, parasitics, electrical, slack (setup +9.5 ps at SS and +168.5 ps at FF, hold +27.2 ps and +10.4 ps, by the engine's timing views), corners and power.
 - so-top-3 ran the checks that so-top-2 had not reached (``--only`` with its own folder). LVS, clocks, constrained, sdc, exceptions, macros and routing passed. IR drop failed: 10.90% on VDD and 10.53% on VSS against 2%, worst at ``u_engine2``. DRC had run 527 of the top's 697 windows when the session's time ran out and gave no result; levels, goals and record were not reached.
-
+- flow-3 is ``make flow-all`` at commit 9c8f8ab in 12 minutes on 8 threads, which rebuilt the top alone: the engine's stages were unchanged (content stamps) except its views, whose abstract now gives the supply straps in segments. The top was synthesized again from the RTL of commit e75b088 (the reset synchronizer's bypass from kit cells): 57,142 cells, with a synthesis estimate of -395.6 ps by ideal clocks and fan-out wires, against -482.0 ps for flow-2's netlist in the same tool. The flat clock check gave taps within 2.9 ps at SS and 2.0 ps at FF, an insertion delay of 560.2 ps at SS and 353.7 ps at FF, and a skew of 54.7 ps and 48.6 ps. SLVT is 17.5% of the top's cells and hold buffers 0.45% of its cell area (``make checks-ci``); the flow gates, flat timing with its bad cases, the scan and reset simulations and the equivalence of the routed top with its RTL passed on this build.
+- flat-3 is ``make flat-timing`` on flow-3 with the flow's extraction, after commit e6417ae, which takes the top's port references from a session of the top alone. Every session meets setup and hold: +15.06 ps at SS and +169.84 ps at FF in functional mode, hold +29.21 ps at SS and +4.72 ps at FF; the engines' worst inner path keeps +17.76 ps at SS.
+- so-top-4 is ``signoff run signoff/fve_top.toml -j 6 --record`` on flow-3's top, in 96 minutes, the only heavy job on the machine. Every check ran. 26 passed, and crossings, IR drop and DRC failed only because each found nothing under its open row of ``signoff/pending``: the reset entry passes with the bypass from kit cells, the static drop is 1.30% on VDD and 1.22% on VSS (worst at a vote bank), and DRC has no violation on the deck's 697 windows. LVS, routing, levels and goals passed, and the run wrote the top's rows of ``signoff.csv``. Its hold margin at FF is +1.00 ps, and its port skew of 32.8 ps at SS passes the command's bar of 35.7 ps but misses the plan's budget of 30 ps. ``signoff_top.rst`` has the excerpts.
+- so-top-5 is ``signoff run signoff/fve_top.toml --only crossings,drc,ir`` with its own folder, started on the same layout after the stale rows were removed, to run those three checks again with the empty list; the README gives its outcome where it ended before this record.
