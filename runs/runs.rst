@@ -292,4 +292,4 @@ Notes on the rows:
 - flow-3 is ``make flow-all`` at commit 9c8f8ab in 12 minutes on 8 threads, which rebuilt the top alone: the engine's stages were unchanged (content stamps) except its views, whose abstract now gives the supply straps in segments. The top was synthesized again from the RTL of commit e75b088 (the reset synchronizer's bypass from kit cells): 57,142 cells, with a synthesis estimate of -395.6 ps by ideal clocks and fan-out wires, against -482.0 ps for flow-2's netlist in the same tool. The flat clock check gave taps within 2.9 ps at SS and 2.0 ps at FF, an insertion delay of 560.2 ps at SS and 353.7 ps at FF, and a skew of 54.7 ps and 48.6 ps. SLVT is 17.5% of the top's cells and hold buffers 0.45% of its cell area (``make checks-ci``); the flow gates, flat timing with its bad cases, the scan and reset simulations and the equivalence of the routed top with its RTL passed on this build.
 - flat-3 is ``make flat-timing`` on flow-3 with the flow's extraction, after commit e6417ae, which takes the top's port references from a session of the top alone. Every session meets setup and hold: +15.06 ps at SS and +169.84 ps at FF in functional mode, hold +29.21 ps at SS and +4.72 ps at FF; the engines' worst inner path keeps +17.76 ps at SS.
 - so-top-4 is ``signoff run signoff/fve_top.toml -j 6 --record`` on flow-3's top, in 96 minutes, the only heavy job on the machine. Every check ran. 26 passed, and crossings, IR drop and DRC failed only because each found nothing under its open row of ``signoff/pending``: the reset entry passes with the bypass from kit cells, the static drop is 1.30% on VDD and 1.22% on VSS (worst at a vote bank), and DRC has no violation on the deck's 697 windows. LVS, routing, levels and goals passed, and the run wrote the top's rows of ``signoff.csv``. Its hold margin at FF is +1.00 ps, and its port skew of 32.8 ps at SS passes the command's bar of 35.7 ps but misses the plan's budget of 30 ps. ``signoff_top.rst`` has the excerpts.
-- so-top-5 is ``signoff run signoff/fve_top.toml --only crossings,drc,ir`` with its own folder, started on the same layout after the stale rows were removed, to run those three checks again with the empty list; the README gives its outcome where it ended before this record.
+- so-top-5 is ``signoff run signoff/fve_top.toml --only crossings,drc,ir`` with its own folder, started on the same layout after the stale rows were removed, to run those three checks again with the empty list, in 70 minutes beside a CI run. All three passed: crossings 9 of 9, IR drop 2 of 2 (the same drop as so-top-4), DRC 3 of 3; verdict SIGNOFF PARTIAL, as for any ``--only`` run.
