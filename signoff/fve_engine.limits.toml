@@ -36,3 +36,7 @@ max = 12.0
 [[goal]]
 figure = "bench_loop_cycles"             # node read to next node address, without contention
 max = 10.0
+
+[[goal]]
+figure = "die_area_um2"                  # outline at 63% starting utilization, 258.12 um square
+max = 66700.0

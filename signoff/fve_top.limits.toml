@@ -57,3 +57,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_pixel"        # sustained workload
 max = 20.0
+
+[[goal]]
+figure = "die_area_um2"                  # four 63% engines, spine and channels, 586.44 um square
+max = 344000.0
