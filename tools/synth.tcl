@@ -87,11 +87,22 @@ if {$level eq "fve_top"} {
 
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
+# LAYOUT ESTIMATE
+# Top only. Above 30,000 gates gatesyn leaves every buffer tree to placement, and
+# its reports then time nets of up to 85 pins on one small gate, which missed the
+# clock by 396 ps on a path that placement met. Layout keeps synthesis buffers, so
+# the trees are built here, to the kit's own 320 ps transition limit.
+if {$level eq "fve_top"} {
+  set_layout_estimate -figures {hand_over 0}
+  set_max_transition 320 [current_design]
+}
+
 # SYNTHESIS
 synthesize -stages $build_dir/synth_stages
 
 report_results > $build_dir/synth_results.txt
 report_cell_usage > $build_dir/synth_cells.txt
 report_checks -path_count 20 > $build_dir/synth_paths.txt
+report_estimate > $build_dir/synth_estimate.txt
 write_register_record -flat $build_dir/synth_registers.tsv
 write_netlist -flat -paths $build_dir/synth.v
