@@ -271,6 +271,16 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - n/a
      - 10,149
      - ``signoff_top.rst``
+   * - synth-3
+     - top
+     - placement
+     - e75b088
+     - -90.6 synthesis report, +26.62 placed
+     - 0 placed
+     - +34.68
+     - n/a
+     - 10,172
+     - ``top_synthesis.rst``
 
 Notes on the rows:
 
@@ -293,3 +303,4 @@ Notes on the rows:
 - flat-3 is ``make flat-timing`` on flow-3 with the flow's extraction, after commit e6417ae, which takes the top's port references from a session of the top alone. Every session meets setup and hold: +15.06 ps at SS and +169.84 ps at FF in functional mode, hold +29.21 ps at SS and +4.72 ps at FF; the engines' worst inner path keeps +17.76 ps at SS.
 - so-top-4 is ``signoff run signoff/fve_top.toml -j 6 --record`` on flow-3's top, in 96 minutes, the only heavy job on the machine. Every check ran. 26 passed, and crossings, IR drop and DRC failed only because each found nothing under its open row of ``signoff/pending``: the reset entry passes with the bypass from kit cells, the static drop is 1.30% on VDD and 1.22% on VSS (worst at a vote bank), and DRC has no violation on the deck's 697 windows. LVS, routing, levels and goals passed, and the run wrote the top's rows of ``signoff.csv``. Its hold margin at FF is +1.00 ps, and its port skew of 32.8 ps at SS passes the command's bar of 35.7 ps but misses the plan's budget of 30 ps. ``signoff_top.rst`` has the excerpts.
 - so-top-5 is ``signoff run signoff/fve_top.toml --only crossings,drc,ir`` with its own folder, started on the same layout after the stale rows were removed, to run those three checks again with the empty list, in 70 minutes beside a CI run. All three passed: crossings 9 of 9, IR drop 2 of 2 (the same drop as so-top-4), DRC 3 of 3; verdict SIGNOFF PARTIAL, as for any ``--only`` run.
+- synth-3 synthesized the top with the buffer trees built in synthesis and a 320 ps transition limit, and placed it, with 4 threads at commit e981d8e plus the changed synthesis script. The synthesis report's worst slack went from -395.6 to -90.6 ps at 57,542 cells (57,142 before), the netlist was proved equal to its RTL, and placement met setup by 26.62 ps against 25.37 ps for flow-3's netlist placed the same way. It was not routed.
