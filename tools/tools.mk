@@ -23,6 +23,7 @@ tools-present:
 
 # Repair settings of the engine's layout stages, in the place-and-route tool's own options
 PNR_ENGINE_SETTINGS ?= tools/engine_settings.tcl
+PNR_TOP_SETTINGS    ?= tools/top_settings.tcl
 
 # SYNTHESIS
 # $(call synthesize,LEVEL) writes build/LEVEL/synth.v, its reports and the
