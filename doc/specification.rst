@@ -224,12 +224,12 @@ Trial synthesis at LANES = 4 gives about 67,600 cells an engine (about 8,900 a l
 Clocking
 --------
 
-``clk`` enters at the midpoint of the south edge. Our own script builds the H-tree from it: a trunk up the south arm to the root, a bar along the horizontal spine, and five taps, one beside each engine's clock pin and one for the spine. The script finds the engines, the keep-out and the vote banks by query, places its buffers in the spine and fixes them. The wires run on M6 and M7 under a non-default rule of 0.16 um width, since the kit's width table has no legal width at double the minimum. The rule's 0.064 um spacing is below the layers' own 0.072 um minimum for wires of that width, which therefore governs.
+``clk`` enters at the midpoint of the south edge, on M7 and 0.16 um wide, with no other pin within 1 um. Our own script builds the H-tree from it: a trunk up the south arm to the root, a bar along the horizontal spine, and five taps, one beside each engine's clock pin and one for the spine. The script finds the engines, the keep-out and the spine's macros by query, places its buffers in the spine and fixes them. Every tree net from the pin to the taps' inputs is routed on M6 and M7 only, apart from the vias into the buffers' pins, under a non-default rule of 0.16 um width and 0.072 um spacing. The kit's width table has no legal width at double the minimum, so 0.16 um is the next legal width, and wires that wide need 0.072 um of spacing, a little more than double the minimum of 0.032 um. A routed-layout check (``make check-htree-top``) holds the tree's nets to these layers, this width and this rule.
 
-- The keep-out forces the west half of the bar around it. The script also treats the vote banks as an obstacle on M6 and M7, so the east half detours further than the west. The root therefore sits 6.9 um east of the centre, not west as first planned, and both halves are 199.08 um long in two spans each. The banks' abstract obstructs only M1 to M4, so the east detour is not needed, and parts of the root net run on M4 and M5 under the bank row (review H1 and H5, open).
-- The spine tap sits in the north arm, on a branch as long as an engine branch and with the same number of repeaters. Its layers and its junction's load differ from an engine branch's, so the taps do not track exactly across corners (review H2, open), and the trim after routing closes the rest. A tap's arrival is measured at the output of its tap buffer.
-- After routing, tap buffers are swapped between threshold voltages of equal footprint, on extracted parasitics, to bring the five arrivals together.
+- A macro is an obstacle to the bar only where its abstract obstructs M6 or M7. The vote banks obstruct M1 to M4 only, so the east half of the bar runs straight over them, and only the keep-out forces the west half around it, 14 um above the bar. The root therefore moves 14 um west of the die centre, so that both halves are 178.18 um long, and each half is one span without a repeater.
+- The spine tap sits in the north arm, on a branch as long as an engine branch and with the same number of repeaters. The engine junctions drive two taps each and the spine junction one. We do not add a second load to the spine junction, since a cell there would serve no function. Instead the junctions and the spine tap are sized twice: at placement and again on the global routes, before timing repair, one buffer at a time among five sizes.
+- After routing, tap buffers are swapped between threshold voltages of equal footprint, on extracted parasitics, to bring the five arrivals together. A tap's arrival is measured at the output of its tap buffer.
 - Each engine builds its own tree from its ``clk`` pin. The SRAM clock pins are taken off before the tree is built and each is put back on a leaf buffer of its own beside the pin, as a sibling of the nearest register leaf.
-- The top's own tree hangs below the spine tap. Its latency target is the engine's mean insertion delay at SS from the engine's timing view, reached with delay buffers next to the spine tap.
+- The top's own tree hangs below the spine tap. Its latency target is the engine's mean insertion delay at SS from the engine's timing view, reached with delay buffers next to the spine tap. It is built with a skew limit of 30 ps, so that no register, and in particular no port register, lies more than 30 ps from the top's mean arrival. Without the limit the tree builder delays some registers on purpose to help their data paths.
 
-Targets: taps within 15 ps of each other at SS and FF; at most 650 ps from ``clk`` to any flop or SRAM clock pin and 120 ps of skew, flat across both levels; port registers within 30 ps of their level's mean arrival. The flat clock check (``make check-clock``) measures the first three from the top's ``clk`` pin with both levels' netlists and parasitics.
+Targets: taps within 15 ps of each other at SS and FF; at most 650 ps from ``clk`` to any flop or SRAM clock pin and 120 ps of skew, flat across both levels; port registers within 30 ps of their level's mean arrival. The flat clock check (``make check-clock``) measures the first three from the top's ``clk`` pin with both levels' netlists and parasitics, with the BUFx4 driver on ``clk`` that the constraints give, and reports the root's arrival and each level's mean, earliest and latest arrival.

@@ -39,6 +39,9 @@ set tree_options [list -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BU
 if {[llength $tree_nets]} {
   lappend tree_options -clk_nets $tree_nets
 }
+if {[info exists ::tree_limits]} {
+  lappend tree_options {*}$::tree_limits
+}
 clock_tree_synthesis {*}$tree_options
 
 # SRAM CLOCK PINS ON THE REGISTER TREE

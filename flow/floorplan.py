@@ -167,11 +167,11 @@ def track_positions(block, layer_name, vertical):
     return grid.getGridX() if vertical else grid.getGridY()
 
 
-def add_pin(block, bterm, layer, edge, position):
+def add_pin(block, bterm, layer, edge, position, width=None):
     for bpin in list(bterm.getBPins()):
         odb.dbBPin.destroy(bpin)
     x0, y0, x1, y1 = die_box(block)
-    half = layer.getWidth() // 2
+    half = (width or layer.getWidth()) // 2
     depth = dbu(block, 0.5)
     bpin = odb.dbBPin.create(bterm)
     if edge == 'N':
@@ -203,14 +203,20 @@ def place_pins(block):
     x0, y0, x1, y1 = die_box(block)
     placed = set()
 
+    # The top's clk takes the H-tree's vertical layer and wire width, and the other pins of its
+    # edge keep clear of the wide wire that leaves it.
     clock = block.findBTerm('clk')
     vertical = clock_edge in VERTICAL_EDGES
-    tracks = track_positions(block, layers['vertical' if vertical else 'horizontal'].getName(), vertical)
+    clock_layer = tech.findLayer(setting('CLOCK_PIN_LAYER', layers['vertical' if vertical else 'horizontal'].getName()))
+    clock_width = dbu(block, float(setting('CLOCK_PIN_WIDTH', '0'))) or None
+    clearance = dbu(block, float(setting('CLOCK_PIN_CLEARANCE', '0')))
+    tracks = track_positions(block, clock_layer.getName(), vertical)
     middle = (x0 + x1) // 2 if vertical else (y0 + y1) // 2
     clock_track = min(range(len(tracks)), key=lambda i: abs(tracks[i] - middle))
-    add_pin(block, clock, layers['vertical' if vertical else 'horizontal'], clock_edge, tracks[clock_track])
+    clock_position = tracks[clock_track]
+    add_pin(block, clock, clock_layer, clock_edge, clock_position, clock_width)
     placed.add('clk')
-    print(f'clk on edge {clock_edge} at {microns(block, tracks[clock_track]):.3f}')
+    print(f'clk on edge {clock_edge} at {microns(block, clock_position):.3f} on {clock_layer.getName()}')
 
     corner_offset = setting('PIN_CORNER_OFFSET', '')
     for edge in ('N', 'E', 'S', 'W'):
@@ -229,8 +235,13 @@ def place_pins(block):
             # Top: centred on the spine arm, around the clock pin on its edge.
             middle = (x0 + x1) // 2 if vertical else (y0 + y1) // 2
             centre = min(range(len(tracks)), key=lambda i: abs(tracks[i] - middle))
-            around = [k * sign for k in range(1, len(ports) + 1) for sign in (-1, 1)]
-            offsets = sorted((around if edge == clock_edge else [0] + around)[:len(ports)])
+            around = [k * sign for k in range(1, len(tracks) // step) for sign in (-1, 1)
+                      if 0 <= centre + step * k * sign < len(tracks)]
+            if edge == clock_edge:
+                around = [o for o in around if abs(tracks[centre + step * o] - clock_position) > clearance]
+            else:
+                around = [0] + around
+            offsets = sorted(around[:len(ports)])
             slots = [centre + step * o for o in offsets]
         if min(slots) < 0 or max(slots) >= len(tracks):
             sys.exit(f'error: {len(ports)} pins do not fit edge {edge}')

@@ -30,7 +30,7 @@ VIEW_SCRIPTS      := $(addprefix $(FLOW_DIR)/,kit.tcl views.tcl)
 
 # Every stage gets the level's settings and these paths in its environment.
 fve_engine_paths = NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) PNR_SETTINGS=$(PNR_ENGINE_SETTINGS)
-fve_top_paths    = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) ENGINE_LEF=$(ENGINE_LEF) \
+fve_top_paths    = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) PNR_SETTINGS=$(PNR_TOP_SETTINGS) ENGINE_LEF=$(ENGINE_LEF) \
 	ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
 	ENGINE_LATENCY_FILE=$(ENGINE_DIR)/fve_engine_SS.latency GDS_BLOCKS=$(ENGINE_GDS)
 
@@ -52,7 +52,7 @@ endef
 .PHONY: FORCE floorplan-engine place-engine floorplan-top place-top early-engine early-top \
 	check-floorplan-engine check-floorplan-top check-floorplan-bad picture-engine picture-top flow-ci \
 	cts-engine route-engine views-engine gds-engine cts-top route-top gds-top \
-	check-route-engine check-route-top check-clock check-clock-bad flow-all
+	check-route-engine check-route-top check-clock check-clock-bad check-htree-top check-htree-bad flow-all
 FORCE:
 
 # ENGINE FLOORPLAN
@@ -151,7 +151,7 @@ place-top: $(TOP_DIR)/place.odb
 
 # TOP CLOCK TREE
 $(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(TOP_SDC) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env $(CTS_SCRIPTS) \
-		$(HTREE_SCRIPTS) FORCE
+		$(HTREE_SCRIPTS) $(PNR_TOP_SETTINGS) FORCE
 	$(stamp)
 
 $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.inputs
@@ -161,7 +161,7 @@ cts-top: $(TOP_DIR)/cts.odb
 
 # TOP ROUTING
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(TOP_SDC) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env $(ROUTE_SCRIPTS) \
-		$(FLOW_DIR)/htree_taps.tcl $(FLOW_DIR)/htree_trim.tcl FORCE
+		$(FLOW_DIR)/htree_taps.tcl $(FLOW_DIR)/htree_trim.tcl $(PNR_TOP_SETTINGS) FORCE
 	$(stamp)
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(TOP_DIR)/final.v &: $(TOP_DIR)/route.inputs
@@ -232,6 +232,24 @@ check-floorplan-bad:
 	done
 	@echo "bad case failed as expected"
 
+# H-TREE LAYERS
+# The routed tree, from clk to the five taps, on M6 and M7 at its width and spacing.
+check-htree-top: $(TOP_DIR)/final.def
+	$(call level_env,fve_top) && $(PNR_PYTHON) scripts/check_htree_layers.py $< > $(TOP_DIR)/reports/htree_layers.rpt 2>&1 \
+		|| { grep -v INFO $(TOP_DIR)/reports/htree_layers.rpt | tail -n 40; exit 1; }
+	@grep -v INFO $(TOP_DIR)/reports/htree_layers.rpt
+
+# The bad case must fail, and fail for the reasons listed beside it.
+check-htree-bad:
+	@mkdir -p $(BUILD_DIR)/tests
+	export PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x64.lef && \
+		! $(PNR_PYTHON) scripts/check_htree_layers.py tests/cases/htree/bad_route.def > $(BUILD_DIR)/tests/bad_route.log 2>&1
+	@grep -v INFO $(BUILD_DIR)/tests/bad_route.log
+	@grep -v '^#' tests/cases/htree/bad_route.expected | while read -r line; do \
+		grep -qF -- "$$line" $(BUILD_DIR)/tests/bad_route.log || { echo "missing failure: $$line"; exit 1; }; \
+	done
+	@echo "bad case failed as expected"
+
 # EARLY SIGN-OFF ON THE PLACED LEVELS
 early-engine: $(ENGINE_DIR)/place.def
 	signoff run signoff/fve_engine.toml --early $<
@@ -240,8 +258,8 @@ early-top: $(TOP_DIR)/place.def
 	signoff run signoff/fve_top.toml --early $<
 
 # Everything of the layout that CI runs, in the order that fails soonest.
-flow-ci: check-floorplan-bad check-clock-bad place-engine check-floorplan-engine early-engine route-engine \
-	check-route-engine views-engine place-top check-floorplan-top early-top route-top check-route-top check-clock
+flow-ci: check-floorplan-bad check-clock-bad check-htree-bad place-engine check-floorplan-engine early-engine route-engine \
+	check-route-engine views-engine place-top check-floorplan-top early-top route-top check-route-top check-htree-top check-clock
 
 # Both levels to GDS, with every check of the layout.
 flow-all: flow-ci gds-engine gds-top

@@ -96,20 +96,30 @@ set tap_reach [expr {abs([lindex [dict get $engine_pins 0] 1] - $bar_y)}]
 puts [format "bar at y %.3f, engine clk pins at x %.3f and %.3f, %.3f um from the bar" $bar_y $west_x $east_x $tap_reach]
 
 # OBSTACLES ON THE BAR
-# The keep-out's obstruction and the spine's own macros (the vote banks) stop the bar on its
-# layer, and global routing takes no wire over the banks either. The obstacles of each half are
-# passed in one detour, below or above, whichever is shorter, and it lengthens that half.
+# A shape stops the bar only where it blocks the tree's layers: the keep-out's obstruction, and a
+# spine macro whose abstract obstructs M6 or M7. The vote banks obstruct M1 to M4 only, so the bar
+# passes over them. The obstacles of each half are passed in one detour, below or above, whichever
+# is shorter, and it lengthens that half.
 set clearance $::env(HTREE_CLEARANCE)
+set tree_layers $::env(HTREE_LAYERS)
 set obstacles {west {} east {}}
 set boxes {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M6"} {
+  if {[[$box getTechLayer] getName] in $tree_layers} {
     lappend boxes $box
   }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && ![regexp -- $::env(ENGINE_PATTERN) [$inst getName]]} {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [regexp -- $::env(ENGINE_PATTERN) [$inst getName]]} continue
+  set blocked [lmap box [$master getObstructions] {[$box getTechLayer] getName}]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend blocked {*}[lmap box [$mpin getGeometry] {[$box getTechLayer] getName}]
+    }
+  }
+  if {[llength [lmap layer $tree_layers {expr {$layer in $blocked ? $layer : [continue]}}]]} {
     lappend boxes [$inst getBBox]
   }
 }
@@ -251,10 +261,11 @@ foreach iterm [$clock_net getITerms] {
 puts "[llength $htree_buffers] H-tree buffers placed"
 
 # ROUTING RULE
-# Wide wires with double spacing on M6 and M7, the layers of the clock range. The kit's width
-# table allows 0.032, 0.16 and wider there, so a double-width wire (0.064 um) would be illegal
-# and the router would leave these nets at the default width: 0.16 um is the next legal one.
-create_ndr -name htree_wide -width {M6 0.16 M7 0.16} -spacing {M6 0.064 M7 0.064}
+# Wide wires on M6 and M7. The kit's width table allows 0.032, 0.16 and wider there, so a
+# double-width wire (0.064 um) would be illegal and the router would leave these nets at the
+# default width: 0.16 um is the next legal one. Wires wider than 0.032 um need 0.072 um of
+# spacing on these layers, more than double the minimum, so that is the rule's spacing.
+create_ndr -name htree_wide -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 foreach inst $htree_buffers {
   set net [[$inst findITerm Y] getNet]
   if {[$net getName] ne "htree_tap_spine_clk"} {

@@ -22,7 +22,13 @@ timing_summary "global route"
 write_db $level/5_1_global_route.odb
 
 # TIMING REPAIR ON GLOBAL ROUTES
+# At the top, the H-tree's junctions are sized again on the global routes first, since the sizes
+# chosen at placement rest on estimated wires.
 global_route -start_incremental
+if {[info exists ::env(ENGINE_PATTERN)]} {
+  source $::env(FLOW_DIR)/htree_taps.tcl
+  puts $summary [format "H-tree taps within %.1f ps on global routes, after sizing" [size_taps -global_routing]]
+}
 repair_design
 repair_setup_and_hold $::env(SETUP_MARGIN) 0
 detailed_placement

@@ -75,7 +75,9 @@ foreach entry $::env(CHECK_PARASITICS) {
   puts "$file read for [join $names {, }]"
 }
 
+# The clock port has the driver that the constraints and the sign-off command give it.
 create_clock -name clk -period 714 [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_propagated_clock [all_clocks]
 
 # Rising arrival at a pin in one corner, in ps; the late one, so derates are left aside.
@@ -121,7 +123,14 @@ foreach corner {slow fast} {
     }
   }
 
+  # ROOT
+  set root [get_pins -quiet htree_root/Y]
+  if {[llength $root]} {
+    puts [format "  root     %8.1f ps at htree_root/Y" [arrival $root $corner]]
+  }
+
   # INSERTION AND SKEW
+  set level_times {}
   set earliest ""
   set latest ""
   set total 0.0
@@ -135,6 +144,7 @@ foreach corner {slow fast} {
     }
     set total [expr {$total + $time}]
     incr counted
+    dict lappend level_times [expr {[regexp {^u_engine\d+/} [get_full_name $pin]] ? "engines" : "top"}] $time
     if {$earliest eq "" || $time < [lindex $earliest 0]} {
       set earliest [list $time [get_full_name $pin]]
     }
@@ -147,6 +157,11 @@ foreach corner {slow fast} {
   puts [format "  earliest %8.1f ps at %s" {*}$earliest]
   puts [format "  latest   %8.1f ps at %s" {*}$latest]
   puts [format "  mean     %8.1f ps" [expr {$total / $counted}]]
+  dict for {level times} $level_times {
+    puts [format "  %-8s mean %8.1f ps, earliest %8.1f, latest %8.1f, %d sinks" $level \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
   set insertion [lindex $latest 0]
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
   verdict [expr {$insertion <= $insertion_limit}] [format "insertion at %s %.1f ps (limit %.0f)" $corner $insertion $insertion_limit]
