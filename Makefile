@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
+include flow/handoff.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= $(NUM_THREADS)
@@ -10,7 +11,7 @@ RTL           := $(wildcard rtl/*.sv rtl/*.f)
 KIT_LIBERTY   := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*
 
 .PHONY: all synth-engine synth-top equiv-engine equiv-top bench bench-engine bench-top \
-	test ci signoff signoff-engine signoff-top signoff-scripts model-test mutants mutants-engine mutants-top gates checks-ci
+	test ci ci-verification ci-layout signoff signoff-engine signoff-top signoff-scripts model-test mutants mutants-engine mutants-top gates checks-ci
 
 all: synth-engine synth-top
 
@@ -102,10 +103,26 @@ mutants: mutants-engine mutants-top
 # OWN CHECKS IN CI
 gates: flow-gate-bad gate-place-engine gate-place-top gate-route-engine gate-route-top flat-timing flat-timing-bad
 
-checks-ci: checks-bad scan-engine scan-top xcheck-engine xcheck-top targets-engine targets-top
+checks-ci: checks-bad port-budgets-check handoff-bad scan-engine scan-top xcheck-engine xcheck-top targets-engine targets-top
 
 # CONTINUOUS INTEGRATION
 # The layout's part (flow-ci) places both levels and runs early-engine and early-top.
-test: model-test bench mutants flow-ci gates checks-ci equiv-engine equiv-top
+test: ci-verification ci-layout
 
-ci: test
+ci-verification: model-test bench mutants
+
+ci-layout: flow-ci gates checks-ci equiv-engine equiv-top
+
+# The testbench part reads only the RTL and the layout part only the build's level folders, so
+# the two run side by side, on 6 and 8 threads.
+CI_VERIFICATION_CORES ?= 6
+
+ci:
+	@mkdir -p $(BUILD_DIR)/logs
+	@status=0; \
+	$(MAKE) ci-verification SIGNOFF_CORES=$(CI_VERIFICATION_CORES) > $(BUILD_DIR)/logs/ci_verification.log 2>&1 & \
+	verification=$$!; \
+	$(MAKE) ci-layout || status=1; \
+	wait $$verification || { status=1; echo "testbench part failed"; }; \
+	cat $(BUILD_DIR)/logs/ci_verification.log; \
+	exit $$status

@@ -1,0 +1,207 @@
+Brenta-FVE integration notes
+============================
+
+`fve_top` is one hard block of 586.44 x 586.44 um in ASAP7, clocked at 714 ps, with four copies of the hardened `fve_engine` (258.12 um square) in its corners and the top logic and eight vote banks in the cross-shaped spine between them. These notes give what the SoC needs to place, clock, supply and test it. Ports and registers are in the interface note, and behaviour in the specification. Figures name the run that made them (the run table in ``runs/runs.rst``). Runs flow-2 (engine) and flow-3 (top) are the layouts in use, and handoff-1 is ``make handoff`` on them. Figures that rest on the SRAMs' typical-only models are marked as estimates. The release run will replace the figures of these runs.
+
+Hand-off files
+--------------
+
+``make handoff`` writes one folder a level (``fve_engine/``, ``fve_top/``) under ``build/handoff`` from the routed databases of the build folder (``HANDOFF_SOURCE``, by default the build folder itself). It does not run the flow. It first compares the flow's content stamps with the files that it delivers, so that the engine's views, the top's routing and the top's GDS belong together, and stops on any difference.
+
+=====================================  ==========================================================================
+File                                   Content
+=====================================  ==========================================================================
+``LEVEL.odb``, ``LEVEL.def``           routed database and DEF, fillers included
+``LEVEL.gds``                          GDS; the top's has the four engines merged in
+``LEVEL.v``                            routed netlist without fillers
+``LEVEL.spef``                         the flow's extraction, for SS, TT and FF alike (see below)
+``LEVEL.lef``                          abstract: the engine's as the top reads it, the top's for the SoC
+``LEVEL_SS.lib``, ``_TT``, ``_FF``     timing views, one session a corner
+``fve_top_CORNER.latency``             mean clock arrival at the top's own registers, ps
+``constraints/``                       the level's SDC and its two mode files, as the sign-off configuration reads them
+``fve_engine_port_budgets.csv``        the engine's port budgets (section "Engine port budgets")
+``fve_top_clock_hold.rpt``             tap arrivals, insertion delay, skew and hold, flat at SS and FF in both modes
+=====================================  ==========================================================================
+
+``SOURCE`` names the source build and commit, and ``SHA256SUMS`` the checksum of every file. The kit's extraction rules hold one RC corner, so each level has one SPEF; the sign-off command's own extraction of SS, TT and FF gave three identical files (so-engine-2).
+
+The timing views are written with the level's functional constraints, without input drivers or derates, and with propagated clocks. The top's SDC has no views mode, so its view session leaves out its ``set_driving_cell`` and ``set_timing_derate`` lines. The SoC applies its own derates to the views. The timing model leaves out the exceptions that name their end points (the clock-domain crossings' bounds), so its arcs there are tighter than the design's.
+
+Outline and pins
+----------------
+
+=====  ==================================================================================  =====
+Edge   Pins                                                                                Layer
+=====  ==================================================================================  =====
+west   ``depth_*``                                                                         M4
+east   ``pose_*``                                                                          M4
+north  ``pclk``, ``presetn``, ``apb_*``                                                    M5
+south  ``clk`` (at the midpoint), ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in/out``   M5
+=====  ==================================================================================  =====
+
+Each group is centred on its arm, with pins on every fourth track. The abstract gives each pin as its shape on the die edge and obstructs every occupied layer over the whole outline, except the keep-out below. It adds ``VDD`` and ``VSS`` as pins of their M9 straps (54 straps each), which the database itself lacks because the bumps land on those straps.
+
+The engine's pins are on its north edge (broadcast, load, ``rst_n`` and ``clk`` at the midpoint, M5) and its east edge (leaf, status, scan and ``test_mode``, M4). Its copies are drawn R0, MY, MX and R180, so every copy's pins face the centre.
+
+Routing layers
+--------------
+
+========  =================  ========================  ======================================
+Level     Signals            Clock                     Supply
+========  =================  ========================  ======================================
+engine    M2 to M6           M5 and M6                 M1 to M6; M6 straps are its pins
+top       M2 to M7           M6 and M7 (H-tree)        M1 to M7 straps, M8 and M9 mesh
+========  =================  ========================  ======================================
+
+The engines' abstracts obstruct M1 to M6, so the top crosses them on M7 alone. M8 and M9 carry only power (no signal wire on either in so-top-4). The SoC sees the whole top obstructed on every layer, but for the keep-out below.
+
+Clock
+-----
+
+``clk`` is the only pin of the core clock. Our H-tree takes it from the pin to five taps, and below each tap the level builds its own tree. The Liberty views carry the propagated tree in their arcs, so the SoC balances its clock to the ``clk`` pin and takes the latency from the view.
+
+==============================================  ========  ========  ========  =========
+From ``clk`` (handoff-1)                        SS        TT        FF        Limit
+==============================================  ========  ========  ========  =========
+mean arrival at the top's own registers (view)  513.4 ps  386.1 ps  314.8 ps
+H-tree root (``htree_root/Y``)                  134.8 ps            77.0 ps
+five taps (``htree_tap_*/Y``)                   240.3 to            142.5 to
+                                                243.2 ps            144.5 ps
+tap spread                                      2.9 ps              2.0 ps    15 ps
+insertion delay, flat                           561.8 ps            353.5 ps  650 ps
+skew, flat                                      53.7 ps             48.8 ps   120 ps
+==============================================  ========  ========  ========  =========
+
+Arrivals are midway between the early and late arrival with the SDC's derates, which equals the arrival without them. Each engine adds 316.6 ps of insertion delay from its ``clk`` pin at SS and 199.2 ps at FF, with 49.3 ps and 37.9 ps of skew (handoff-1). ``pclk`` has its own small tree from its pin.
+
+Rebuilding the H-tree
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/htree.tcl`` builds the tree in the top's clock tree stage, before the top's own trees. It finds the engines, the spine's macros and the keep-out's obstruction by query and then:
+
+- puts the first buffer 3 um from the ``clk`` pin and runs a trunk up the south arm to the bar, with a ``BUFx16f`` at most every 180 um;
+- lays the bar midway between the south engines' top edges and the north engines' bottom edges, passes each half's obstacles in one detour above or below, and places the root so that both halves are equally long;
+- ends each half at a junction level with its engines' clock pins, and puts a ``BUFx12f`` tap buffer 3 um outside each engine's pin;
+- builds the spine branch up the north arm as long as an engine branch, with as many repeaters, and moves every other ``clk`` sink to the spine tap;
+- gives every tree net but the spine tap's a 0.16 um wide rule on M6 and M7.
+
+The buffer cells, spacing and gaps are the ``HTREE_*`` settings in ``flow/fve_top.env``. The stage then pads the top's tree to the engines' mean insertion delay at SS, read from the engine's latency file, and after routing the tap buffers are swapped between threshold voltages to bring the taps together. A change to the script or its settings reruns the top from its clock tree stage on ``make route-top gds-top``, and ``make check-clock`` measures the result.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time. Each is taken by a two-stage synchronizer in its own domain, so every register of a domain leaves reset on the same edge. Each reset must last at least 32 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer. The engines receive the top's synchronized core reset through one more register.
+
+=================  ====================================================================================
+Reset              Effect
+=================  ====================================================================================
+``rst_n`` alone    the core and the engines return to reset; frames, votes and poses in progress are lost, SRAM contents are kept but never read as results; an APB access during it ends with ``apb_pslverr``
+``presetn`` alone  the APB side returns to idle and core registers keep their values; a write whose request already reached the core is done once, otherwise not at all
+both               both of the above
+=================  ====================================================================================
+
+The timing bounds each reset pin to one period of the clock that it resets, with no hold check.
+
+APB
+---
+
+``pclk`` is 5 ns and asynchronous to ``clk``. Every APB input has 2.5 ns of the period before ``pclk`` at the top's registers, and every output is valid 2.5 ns after it, both measured from the top register nearest the mean ``pclk`` arrival. The minimum delays are 0, with drivers of ``BUFx4`` strength and 10 fF loads. An access takes five ``pclk`` cycles from its setup phase (three wait states) and six back to back. ``apb_paddr[1:0]`` and ``apb_penable`` are not read.
+
+Scan and test_mode
+------------------
+
+There are 20 chains. ``scan_in`` and ``scan_out`` bits 4k to 4k+3 pass straight through to engine k's chains 0 to 3 (6,017 flops each, flow-2). Bits 16 to 18 are the top's ``clk`` chains (4,485 flops each) and bit 19 its ``pclk`` chain (84 flops, flow-3). ASAP7's scan flop has only an inverted output, so a chain may invert. The reset synchronizers are not in any chain.
+
+Shift needs ``scan_en`` and ``test_mode`` at 1. ``test_mode`` takes both reset synchronizers out of the path, so the reset pins reach the registers directly, and the tester must hold them still while it shifts. The engines' extra reset register is not bypassed. The shift mode's constraints run both clocks at 10 ns and give every port 4 ns. In functional mode ``scan_en`` and ``test_mode`` must be 0, and the scan ports carry nothing (budget 100 ps).
+
+Power grid
+----------
+
+The top's grid has M1 and M2 rails, M3, M5 and M6 straps, M7 straps 0.544 um wide every 21.6 um, and a mesh of M8 and M9 straps 2.0 um wide every 10.8 um, the widest strap that the rules allow on the tightest pitch. M8 and M9 carry only power. The grid reaches each engine's M6 straps through M6 to M7 vias.
+
+As analysed in the top's sign-off configuration, the grid is fed at bumps on a 43.2 um grid for each rail, VDD and VSS in a checkerboard (VSS columns half a pitch east of VDD). Each bump is a 16 um pad over one M9 strap of its own net, fed along the strap under the pad (1,456 points on VDD and 1,352 on VSS). The SoC's bump plan must give at least this.
+
+=======================================  ==========  ==========  ============
+Static IR drop                           VDD         VSS         Run
+=======================================  ==========  ==========  ============
+whole top, worst (at vote bank 1)        1.30%       1.22%       so-top-4
+top grid, at the engines' supply         0.61%       0.50%       so-top-4
+engine's own grid                        0.80%       0.91%       so-engine-2
+=======================================  ==========  ==========  ============
+
+The limits are 2% for the top and 1% for the engine. The engine's share was read by us from so-top-4's node voltages at the four engine instances. The two levels were analysed apart, so an engine cell may see the sum of its level's share and the top grid's share, about 1.4% on either rail. These are estimates, because the SRAMs' power comes from typical-only models.
+
+SRAM currents (estimates, at TT on the workload, 0.7 V): each ``fakeram_256x128`` draws 3.90 to 4.02 mW (about 5.7 mA, 20 an engine, so-engine-2) and each ``fakeram_256x64`` vote bank 3.90 mW (8 at the top, so-top-4). The whole top draws 760.2 mW on the workload, 4 x 172.2 mW of it in the engines (so-top-4).
+
+Engine abstract and the top's M7 straps
+---------------------------------------
+
+The top's drop analysis takes a block's current at the centre of each of its supply shapes. ``flow/views.tcl`` therefore writes each of the engine's M6 supply straps as segments one top M7 pitch (21.6 um) long, cut at 12.27 um + k x 21.6 um from the engine's west edge, which lies between the top's VDD and VSS M7 straps in all four orientations. The metal is unchanged. The pitch and the first cut are constants of that script, tied to the M7 straps of ``flow/pdn_top.tcl`` (21.6 um pitch, 2.0 um offset). A change of those straps or of the engines' positions needs the cuts moved with them, or straps will cross cuts and the engine's current will be spread unevenly.
+
+Keep-out for the thermal and process monitor
+--------------------------------------------
+
+A 24 x 24 um keep-out is centred 60 um west of the die centre, at (221.22, 281.22) to (245.22, 305.22) um. The top has no cell, row or wire there on M1 to M7, and its M8 and M9 mesh crosses it. The SoC's monitor may be placed there, on M1 to M7. The abstract leaves the keep-out open on M1 to M7 and the implant layers, and obstructs it on M8 and M9. The abstract gives no channel into the keep-out, so the monitor's signal and supply connections (the supply from the M8 straps above it, through M7) have to be agreed with us and drawn in the top's database.
+
+Engine port budgets
+-------------------
+
+Every engine port is registered next to its pins. The budgets are derived in the specification, section "Engine port budgets", and the table below is generated from the engine's SDC in both sign-off modes (``make port-budgets-doc``; ``make port-budgets-check`` fails when the table no longer follows the SDC). The hand-off writes the same table as ``fve_engine_port_budgets.csv``. Max is the external delay of an input before the engine's pin, or of an output after it, and the hold margin is the negated minimum delay, taken inside the engine. Both count from the engine's register nearest the mean ``clk`` arrival.
+
+.. BEGIN PORT BUDGETS (generated by scripts/port_budgets.py from constraints/fve_engine.func.sdc, constraints/fve_engine.shift.sdc; do not edit by hand)
+
+=====================  ===  =====  =============  ==============  ================  ================================
+Port                   Dir  Clock  Func max (ps)  Shift max (ps)  Hold margin (ps)  Reference
+=====================  ===  =====  =============  ==============  ================  ================================
+``clk``                in   clk    period 714     period 10000    -                 -
+``rst_n``              in   clk    400            4000            45                register at the mean clk arrival
+``bcast_valid``        in   clk    400            4000            45                register at the mean clk arrival
+``bcast_data[191:0]``  in   clk    400            4000            45                register at the mean clk arrival
+``bcast_credit``       out  clk    400            4000            45                register at the mean clk arrival
+``load_valid``         in   clk    400            4000            45                register at the mean clk arrival
+``load_data[47:0]``    in   clk    400            4000            45                register at the mean clk arrival
+``leaf_valid``         out  clk    400            4000            45                register at the mean clk arrival
+``leaf_data[63:0]``    out  clk    400            4000            45                register at the mean clk arrival
+``leaf_credit``        in   clk    400            4000            45                register at the mean clk arrival
+``status_idle``        out  clk    400            4000            45                register at the mean clk arrival
+``status_error``       out  clk    400            4000            45                register at the mean clk arrival
+``scan_en``            in   -      constant 0     constant 1      -                 -
+``test_mode``          in   -      constant 0     constant 1      -                 -
+``scan_in[3:0]``       in   clk    400            4000            45                register at the mean clk arrival
+``scan_out[3:0]``      out  clk    400            4000            45                register at the mean clk arrival
+=====================  ===  =====  =============  ==============  ================  ================================
+
+.. END PORT BUDGETS
+
+Hold across the engine boundary
+-------------------------------
+
+Worst hold slack of each group of engine ports over the four copies, flat with both levels' netlists and the flow's extraction, in functional mode (handoff-1; shift mode gives the same figures):
+
+=================================  =========  =========
+Path                               SS         FF
+=================================  =========  =========
+broadcast into an engine           208.99 ps  101.14 ps
+``bcast_credit`` out               121.78 ps  50.00 ps
+load into an engine                215.60 ps  102.20 ps
+``leaf_credit`` in                 254.31 ps  120.13 ps
+leaf record out                    63.75 ps   24.77 ps
+status out                         105.14 ps  46.60 ps
+scan in                            195.07 ps  106.10 ps
+scan out                           238.70 ps  123.50 ps
+reset in                           287.78 ps  136.69 ps
+whole design                       29.21 ps   4.72 ps
+=================================  =========  =========
+
+The worst hold end at FF is the top's ``depth_data[48]`` input against its 0 ps minimum delay, and inside the engines it is 12.31 ps. Hold buffers are 6.04% of the engine's cell area and 0.45% of the top's.
+
+What was not checked
+--------------------
+
+- Nothing reads the top's abstract or timing views back: no flow or sign-off run uses them, and their pins have not been compared with the netlist.
+- The SRAMs have typical-only timing and power models, so every SRAM timing arc at SS and FF, and every power and drop figure, is an estimate.
+- The SRAMs have no layout in the kit, so both GDS files hold them as empty cells. The SoC must merge real SRAM layouts.
+- Flat drop across both levels was not analysed, and the bump plan of the SoC has not been checked against the top's M9 pins.
+- The SDC sources the sign-off command's procedures, which pick each port reference register. A run without them needs those references replaced, for example by the clock alone.
+- No capture or at-speed test mode is constrained: the modes are functional and shift.
+- The monitor's connection into the keep-out has not been drawn or checked.

@@ -1,0 +1,54 @@
+Hand-off run handoff-1
+======================
+
+``make handoff HANDOFF_SOURCE=... NUM_THREADS=4`` on the top of flow-3 (commit 9c8f8ab, RTL of commit e75b088) and the engine of flow-2 (eco-1's databases), in 1 minute 46 seconds, from the scripts of commit e981d8e and the hand-off files added after it. The source was a copy of those two levels' routed files, views and content stamps, taken from the build folder before its top was rebuilt. The stamps agreed with the files: the engine's views and GDS come from its routed database, the top was routed against those views, and its GDS from its final DEF and the engine's GDS.
+
+The run wrote the views of the top in one session a corner (about 11 s each), the engine's port budgets from its SDC, and four flat sessions with both levels' routed netlists and the flow's extraction, at SS and FF in functional and shift mode (13 to 16 s each, 2.1 GB).
+
+Excerpt of ``fve_top_clock_hold.rpt``, SS, functional mode::
+
+    arrival htree_tap_engine0/Y        240.4
+    arrival htree_tap_engine1/Y        243.2
+    arrival htree_tap_engine2/Y        240.3
+    arrival htree_tap_engine3/Y        242.6
+    arrival htree_tap_spine/Y          242.0
+    arrival htree_root/Y               134.8
+    taps spread 2.9
+    sinks fve_top    count  13465 min   517.3 mean   524.6 max   561.8
+    sinks u_engine0  count  24088 min   508.2 mean   524.9 max   557.5
+    flat from clk: insertion 561.8 skew 53.7
+    own fve_top    from clk: insertion 561.8 skew 44.6
+    own u_engine0  from its clk pin (240.8 at u_engine0/clkbuf_0_clk/A): insertion 316.6 skew 49.3
+    hold flat wns 29.21
+    hold boundary leaf out 63.75 from u_engine3/u_leaf_tx.leaf_data[52]$_SDFF_PP0_/QN to u_leaf_merge.port_data[3][52]$_DFF_P_/D
+
+FF, functional mode::
+
+    taps spread 2.0
+    flat from clk: insertion 353.5 skew 48.8
+    own u_engine0  from its clk pin (143.5 at u_engine0/clkbuf_0_clk/A): insertion 199.2 skew 37.9
+    hold flat wns 4.72
+    hold fve_top 4.72 from depth_data[48] to u_depth_in.pin_beat[48]$_DFF_P_/D
+    hold u_engine0 12.31 from u_engine0/g_lane[2].u_lane.g_quarter[3].u_quarter.q[23]$_DFF_P_/QN to u_engine0/g_lane[2].u_lane.u_leaf_ram.u_ram/wd_in[119]
+    hold boundary broadcast out 50.00 from u_engine2/u_bcast_rx.bcast_credit$_SDFF_PP0_/QN to u_ingest.credit_in[2]$_SDFF_PP0_/D
+    hold boundary leaf out 24.77 from u_engine0/u_leaf_tx.leaf_data[40]$_SDFF_PP0_/QN to u_leaf_merge.port_data[0][40]$_DFF_P_/D
+
+Hold buffers, from each level's final DEF::
+
+    hold buffers are 6.04% of cell area, under the limit of 7%     (engine)
+    hold buffers are 0.45% of cell area, under the limit of 7%     (top)
+
+=======================================  ===============  ================================
+Figure (ps)                              handoff-1        Earlier run
+=======================================  ===============  ================================
+tap spread, SS / FF                      2.9 / 2.0        2.9 / 2.0 (flow-3, clock check)
+insertion delay, flat, SS / FF           561.8 / 353.5    560.2 / 353.7 (flow-3)
+skew, flat, SS / FF                      53.7 / 48.8      54.7 / 48.6 (flow-3)
+setup WNS, flat, SS, functional          +15.06           +15.06 (flat-3)
+hold WNS, flat, SS / FF                  +29.21 / +4.72   +29.21 / +4.72 (flat-3)
+mean arrival at the top's registers, SS  513.4 (view)     n/a
+=======================================  ===============  ================================
+
+The slack and hold figures equal flat-3's. The arrivals here are midway between the early and late arrival under the SDC's derates; the flat clock check of flow-3 takes the late arrival without derates, which explains the differences of up to 1.6 ps. Shift mode gave the same hold at both corners as functional mode.
+
+Not checked: the top's views were read back by no tool, and the top's abstract pins were not compared with its netlist. The first attempt on the build folder itself failed at the stamp comparison (``fve_top/gds.inputs does not match``), because its top had been routed again since its GDS; the copy above was used instead.
