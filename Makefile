@@ -65,10 +65,10 @@ bench-top:
 bench: bench-engine bench-top
 
 signoff-engine: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds
-	$(SIGNOFF) run signoff/fve_engine.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/fve_engine.toml -j $(SIGNOFF_CORES) --record
 
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
-	$(SIGNOFF) run signoff/fve_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/fve_top.toml -j $(SIGNOFF_CORES) --record
 
 # The project's own checks of what the command does not measure, on the sign-off run's parasitics
 signoff-scripts: check-clock targets-engine targets-top

@@ -165,3 +165,13 @@ gate-route-engine: $(ENGINE_DIR)/final.odb
 # access starts at the setup phase); the sign-off configuration allows them.
 gate-route-top: $(TOP_DIR)/final.odb
 	$(call gate_route,fve_top,route_summary.rpt,*route*.log) --unread 'apb_paddr[0]' 'apb_paddr[1]' apb_penable
+
+# EXTRACTION AGAINST SIGN-OFF'S
+# Slack of the routed level on the flow's parasitics and on those of the last full sign-off run,
+# end by end, which sets the flow's repair margins.
+compare-extraction-%: $(BUILD_DIR)/%/final.odb
+	$(call level_env,$*) && COMPARE_ENDS=500 FLOW_SPEF=$(BUILD_DIR)/$*/final.spef \
+		SIGNOFF_SPEF=$(BUILD_DIR)/signoff/$(or $(COMPARE_RUN),$*)/parasitics/SS.spef \
+		$(PNR) scripts/compare_extraction.tcl > $(BUILD_DIR)/$*/reports/compare_extraction.rpt 2>&1 \
+		|| { tail -n 20 $(BUILD_DIR)/$*/reports/compare_extraction.rpt; exit 1; }
+	@grep -E '^(setup|hold) ' $(BUILD_DIR)/$*/reports/compare_extraction.rpt
