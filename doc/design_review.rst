@@ -118,28 +118,28 @@ The implementation moved the H-tree root 6.9 um east of the centre, against the 
    * - H1
      - The vote banks' abstract obstructs M1 to M4 only, and signal nets run 35.3 mm of M6 and 3.5 mm of M7 over them, so the script's bank detour is not needed. It lengthens each of the three branches by 20.9 um and puts the east repeater in the 16.2 um channel before the south-east engine's pins, at the first hot spot of the global-route congestion report.
      - medium
-     - Open: count a macro as an obstacle only on the layers that it obstructs, keep repeaters in the channels between bank pairs and return the root west of the centre as planned.
-     - flat clock check (taps within 4.2 ps at SS and 5.3 ps at FF in the top run against eco-1)
+     - Fixed: a macro is an obstacle only on the layers that its abstract obstructs. The bar runs straight over the banks, only the keep-out detours the west half, and the root lands 14 um west of the centre, where the two 178.18 um halves balance. Each half is one span, so no repeater stands in a channel.
+     - run flow-4 (``htree.rpt``); flat clock check, taps within 8.6 ps at SS and 2.0 ps at FF
    * - H2
      - The spine branch matches an engine branch in length and repeaters but not in layers or junction load. East minus west tap arrival is -3.9 ps at SS and +3.5 ps at FF, so no flavour swap brings the taps closer than about 3.7 ps at both corners. Tap sizing at placement estimates the tree's wires with M5's resistance.
      - medium
-     - Open: load the spine junction like an engine junction, route the spine branch with the same share of M6 and M7 and size the junctions on global-route parasitics. The 15 ps target is met with 9.7 ps to spare.
-     - flat clock check
+     - Partly fixed: the junctions and the spine tap are sized again on global-route parasitics (14.8 to 7.1 ps there), and every tree net now keeps to M6 and M7. A second load on the spine junction was not added, since it would be a cell without a function. The taps still track unevenly: after routing the east taps are 8.4 ps ahead of the west at SS and level at FF, because only the west half carries the 28 um of M7 around the keep-out. The 15 ps target is met at both corners.
+     - flat clock check, run flow-4
    * - H3
      - The flat clock check times ``clk`` from an ideal edge, while the constraints and the sign-off command put a BUFx4 driver on it: every tap is about 9 ps later at SS, and the insertion about 558 ps instead of 549 ps.
      - low
-     - Open: give ``clk`` the same driver in the flat clock check. The 650 ps limit is still met.
-     - flat clock check
+     - Fixed: the flat clock check drives ``clk`` with the constraints' BUFx4. Insertion is 580.9 ps at SS and 358.4 ps at FF.
+     - flat clock check, run flow-4
    * - H4
      - The derivation of the 55 ps reserve needs a shared trunk of at least 100 ps, but the root arrival is in no report (about 128 ps at SS, an estimate), and the top tree's residual latency mismatch to the engines (up to about 9 ps, measured only at SS) is not counted: at the insertion limit the clock alone would take 76 ps against 70.
      - low
-     - Open: report the root arrival and both levels' mean arrivals at SS and FF, and count the residual in the derivation. Measured boundary paths keep +97.65 ps of setup and +32.72 ps of hold (flat-1).
-     - flat timing
+     - Partly fixed: the flat clock check reports the root (150.5 ps at SS, 82.9 ps at FF) and each level's mean (top 528.4 and engines 542.9 ps at SS, 318.7 and 328.0 ps at FF), and the specification's derivation counts them. For this layout the clock takes 66.1 ps of the 70 ps reserve at SS. At the 650 ps insertion limit it would take 79.5 ps, so the reserve holds for the built tree only, and the engine port budgets were not changed.
+     - flat clock check and flat timing, run flow-4
    * - H5
      - The routed root net has 23.78 um on M4 and 5.54 um on M5 at the default width, under the bank row, and the rule's 0.064 um spacing is below the layers' own minimum for wide wires.
      - low
-     - Open with H1; the specification now states the spacing that governs.
-     - none yet
+     - Fixed: ``clk`` is an M7 pin, every tree net is held to M6 and M7 by the router's per-net layer range, and the rule's spacing is the 0.072 um that wide wires need. ``make check-htree-top`` holds the routed tree to the layers, the 0.16 um width and the rule, and fails on a bad case.
+     - H-tree layer check in CI, run flow-4 (10 nets, no wire off M6 and M7 outside pin vias)
    * - H6
      - The specification gave a 247.32 um engine, a 564.84 um die, 22.7 um bank channels and 193.7 um bar halves, against 258.12, 586.44, 24.79 and 199.08 um in the build.
      - medium

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. WNS, TNS and hold are setup WNS, setup TNS and hold WNS in ps, at SS unless marked, with 5% OCV and the 21 ps and 8 ps uncertainties; before the clock tree the clocks are ideal. Overflow is global-route overflow beyond the capacity held back. The router left no violations in any routed run. Cell area is the standard cells' area without SRAMs and engines.
+One row for each run that decided something. WNS, TNS and hold are setup WNS, setup TNS and hold WNS in ps, at SS unless marked, with 5% OCV and the 21 ps and 8 ps uncertainties; before the clock tree the clocks are ideal. Overflow is global-route overflow beyond the capacity held back. DRC is the router's count of violations left after detailed routing, or the sign-off command's DRC count where it ran; the router left none in any routed run but the first try of flow-4. Cell area is the standard cells' area without SRAMs and engines.
 
 .. list-table::
    :header-rows: 1
@@ -14,25 +14,28 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - TNS
      - Hold
      - Overflow
+     - DRC
      - Cell area um2
      - Record
    * - trial-1
      - engine
      - placement
-     - 21:38 tree
+     - before 610feb6, not committed
      - -602
      - -1.59e6
      - -36
+     - n/a
      - n/a
      - 9,002 (synth)
      - first layout, no timing repair
    * - trial-1
      - top
      - placement
-     - 21:28 tree
+     - before 610feb6, not committed
      - -597
      - -1.66e6
      - +27
+     - n/a
      - n/a
      - n/a
      - first layout, no timing repair
@@ -44,12 +47,14 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - n/a
      - n/a
      - n/a
+     - n/a
      - 9,002 / 6,294
      - ``synth_trial.rst``
    * - throughput-1
      - top
      - bench
      - 6b26fee
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -65,6 +70,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - n/a
      - n/a
      - n/a
+     - n/a
      - ``engine_placement.rst``
    * - place-3
      - engine
@@ -73,6 +79,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - -502.69
      - -2.41e6
      - -36.20
+     - n/a
      - n/a
      - n/a
      - this table
@@ -85,6 +92,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - -25.12
      - n/a
      - n/a
+     - n/a
      - this table
    * - place-4
      - top
@@ -93,6 +101,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - -71.65
      - -3,844
      - +25.80
+     - n/a
      - n/a
      - n/a
      - this table
@@ -105,6 +114,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - +27.98
      - n/a
      - n/a
+     - n/a
      - this table
    * - route-5
      - engine
@@ -114,6 +124,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - -2,456
      - +22.00 SS, -6.25 FF
      - none
+     - 0 (router)
      - 13,160
      - this table
    * - route-5
@@ -124,6 +135,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - -607
      - +27.74 SS, +5.16 FF
      - none
+     - 0 (router)
      - 9,743
      - this table
    * - top-timing-3
@@ -132,6 +144,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - d459bff
      - +24.35
      - 0
+     - n/a
      - n/a
      - n/a
      - 8,284
@@ -144,6 +157,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - -1,468
      - +29.17 SS, -0.72 FF
      - none
+     - 0 (router)
      - n/a
      - this table
    * - ci-1
@@ -154,6 +168,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0
      - +23.68 SS, +1.53 FF
      - none
+     - 0 (router)
      - n/a
      - this table
    * - flat-1
@@ -165,6 +180,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - +28.19 SS, +8.89 FF
      - n/a
      - n/a
+     - n/a
      - this table
    * - eco-1
      - engine
@@ -174,9 +190,9 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0
      - +36.67 SS, +4.02 FF
      - none
+     - 0 (router)
      - 15,979
      - ``engine_closure.rst``
-
    * - so-engine-1
      - engine
      - sign-off run
@@ -184,6 +200,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - -74.72 SS (sign-off)
      - -1,919
      - +2.12 FF
+     - n/a
      - n/a
      - 15,151
      - ``signoff_first_pass.rst``
@@ -195,6 +212,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0
      - met
      - n/a
+     - stopped in DRC
      - n/a
      - ``signoff_first_pass.rst``
    * - flow-2
@@ -205,6 +223,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0
      - top +27.56 SS, +10.28 FF
      - none
+     - 0 (router)
      - top 10,299
      - this table
    * - flat-2
@@ -216,8 +235,8 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - +27.56 SS, +10.28 FF
      - n/a
      - n/a
+     - n/a
      - this table
-
    * - so-engine-2
      - engine
      - sign-off run: SIGNOFF PASS
@@ -226,9 +245,9 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0
      - +36.67 SS, +5.61 FF
      - n/a
+     - 0 (sign-off)
      - 15,688
      - this table
-
    * - so-top-2
      - top
      - sign-off run, ended by memory after power
@@ -237,9 +256,9 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0
      - +27.2 SS, +10.4 FF
      - n/a
+     - not reached
      - n/a
      - this table
-
    * - flow-3
      - top
      - detailed routing, GDS
@@ -248,6 +267,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0
      - +29.21 SS, +4.76 FF
      - none
+     - 0 (router)
      - 10,436
      - this table
    * - flat-3
@@ -259,8 +279,8 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - +29.21 SS, +4.72 FF
      - n/a
      - n/a
+     - n/a
      - this table
-
    * - so-top-4
      - top
      - sign-off run, all checks; FAIL on three stale open rows
@@ -269,6 +289,7 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0
      - +29.00 SS, +1.00 FF
      - n/a
+     - 0 (sign-off)
      - 10,149
      - ``signoff_top.rst``
    * - synth-3
@@ -279,8 +300,42 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0 placed
      - +34.68
      - n/a
+     - n/a
      - 10,172
      - ``top_synthesis.rst``
+   * - handoff-1
+     - both, flat
+     - hand-off views and report
+     - e75b088
+     - +15.06 SS (functional)
+     - 0
+     - +29.21 SS, +4.72 FF
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff_report.rst``
+   * - flow-4a
+     - top
+     - detailed routing
+     - e75b088
+     - +11.15 SS, +173.06 FF routed
+     - 0
+     - +25.49 SS, +8.60 FF
+     - n/a
+     - 3 (router)
+     - 10,444
+     - this table
+   * - flow-4
+     - top
+     - detailed routing, GDS
+     - e75b088
+     - +25.39 placed, +15.64 SS, +164.92 FF routed
+     - 0
+     - +37.34 SS, +11.46 FF
+     - 18 tracks over the held-back capacity, on free tracks
+     - 0 (router)
+     - 10,380
+     - this table
 
 Notes on the rows:
 
@@ -304,3 +359,6 @@ Notes on the rows:
 - so-top-4 is ``signoff run signoff/fve_top.toml -j 6 --record`` on flow-3's top, in 96 minutes, the only heavy job on the machine. Every check ran. 26 passed, and crossings, IR drop and DRC failed only because each found nothing under its open row of ``signoff/pending``: the reset entry passes with the bypass from kit cells, the static drop is 1.30% on VDD and 1.22% on VSS (worst at a vote bank), and DRC has no violation on the deck's 697 windows. LVS, routing, levels and goals passed, and the run wrote the top's rows of ``signoff.csv``. Its hold margin at FF is +1.00 ps, and its port skew of 32.8 ps at SS passes the command's bar of 35.7 ps but misses the plan's budget of 30 ps. ``signoff_top.rst`` has the excerpts.
 - so-top-5 is ``signoff run signoff/fve_top.toml --only crossings,drc,ir`` with its own folder, started on the same layout after the stale rows were removed, to run those three checks again with the empty list, in 70 minutes beside a CI run. All three passed: crossings 9 of 9, IR drop 2 of 2 (the same drop as so-top-4), DRC 3 of 3; verdict SIGNOFF PARTIAL, as for any ``--only`` run.
 - synth-3 synthesized the top with the buffer trees built in synthesis and a 320 ps transition limit, and placed it, with 4 threads at commit e981d8e plus the changed synthesis script. The synthesis report's worst slack went from -395.6 to -90.6 ps at 57,542 cells (57,142 before), the netlist was proved equal to its RTL, and placement met setup by 26.62 ps against 25.37 ps for flow-3's netlist placed the same way. It was not routed.
+- handoff-1 is ``make handoff`` on a copy of flow-3's top and flow-2's engine, in 1 minute 48 seconds on 4 threads: the top's abstract and its timing views at SS, TT and FF, the engine's port budgets, and the flat tap-arrival and hold report at SS and FF in both modes. Its slack and hold equal flat-3's; the taps are within 2.9 ps at SS and 2.0 ps at FF, and the mean arrival at the top's own registers is 513.4 ps at SS, 386.1 ps at TT and 314.8 ps at FF.
+- flow-4a rebuilt the top with the H-tree held to M6 and M7, the bar over the vote banks and ``clk`` moved onto M7 by the tree script, at the floorplan's 0.032 um pin width. The router left three violations at the pin: a port bridge and a non-rectangular joint where the 0.16 um wire met the narrow pin, and one at ``scan_in[19]``'s M5 pin 0.18 um beside it. The floorplan now draws ``clk`` on M7 at the tree's width and keeps the south edge's other pins 1 um from it.
+- flow-4 is ``make flow-all check-htree-top`` at commit 9e88ef9 on 8 threads, with the top synthesized as in synth-3 and the engine of flow-2 (its stages were run again and gave the same databases). The root stands 14 um west of the centre, both halves of the bar are 178.18 um, the H-tree layer check passes on all 10 nets, and the flat clock check gives taps within 8.6 ps at SS and 2.0 ps at FF, insertion 580.9 and 358.4 ps, skew 61.3 and 44.8 ps, the root at 150.5 and 82.9 ps, and level means of 528.4 ps (top) and 542.9 ps (engines) at SS. Global routing left 4 tracks on 4 edges above the capacity that the 0.25 adjustment leaves, and 18 on 18 edges after repair, all on tracks that the adjustment holds back; detailed routing ended with no violation.
