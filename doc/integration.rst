@@ -1,7 +1,7 @@
 Brenta-FVE integration notes
 ============================
 
-`fve_top` is one hard block of 586.44 x 586.44 um in ASAP7, clocked at 714 ps, with four copies of the hardened `fve_engine` (258.12 um square) in its corners and the top logic and eight vote banks in the cross-shaped spine between them. These notes give what the SoC needs to place, clock, supply and test it. Ports and registers are in the interface note, and behaviour in the specification. Figures name the run that made them (the run table in ``runs/runs.rst``). Runs flow-2 (engine) and flow-3 (top) are the layouts in use, and handoff-1 is ``make handoff`` on them. Figures that rest on the SRAMs' typical-only models are marked as estimates. The release run will replace the figures of these runs.
+`fve_top` is one hard block of 586.44 x 586.44 um in ASAP7, clocked at 714 ps, with four copies of the hardened `fve_engine` (258.12 um square) in its corners and the top logic and eight vote banks in the cross-shaped spine between them. These notes give what the SoC needs to place, clock, supply and test it. Ports and registers are in the interface note, and behaviour in the specification. Figures name the run that made them (the run table in ``runs/runs.rst``). Runs flow-2 (engine) and flow-4 (top) are the layouts in use, and handoff-2 is ``make handoff`` on them. Figures that rest on the SRAMs' typical-only models are marked as estimates. The release run will replace the figures of these runs.
 
 Hand-off files
 --------------
@@ -36,10 +36,10 @@ Edge   Pins                                                                     
 west   ``depth_*``                                                                         M4
 east   ``pose_*``                                                                          M4
 north  ``pclk``, ``presetn``, ``apb_*``                                                    M5
-south  ``clk`` (at the midpoint), ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in/out``   M5
+south  ``clk`` (at the midpoint), ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in/out``   M5; ``clk`` M7
 =====  ==================================================================================  =====
 
-Each group is centred on its arm, with pins on every fourth track. The abstract gives each pin as its shape on the die edge and obstructs every occupied layer over the whole outline, except the keep-out below. It adds ``VDD`` and ``VSS`` as pins of their M9 straps (54 straps each), which the database itself lacks because the bumps land on those straps.
+Each group is centred on its arm, with pins on every fourth track. ``clk`` is 0.16 um wide, the H-tree's wire width, and the south edge's other pins keep 1 um clear of it. The abstract gives each pin as its shape on the die edge and obstructs every occupied layer over the whole outline, except the keep-out below. It adds ``VDD`` and ``VSS`` as pins of their M9 straps (54 straps each), which the database itself lacks because the bumps land on those straps.
 
 The engine's pins are on its north edge (broadcast, load, ``rst_n`` and ``clk`` at the midpoint, M5) and its east edge (leaf, status, scan and ``test_mode``, M4). Its copies are drawn R0, MY, MX and R180, so every copy's pins face the centre.
 
@@ -61,31 +61,32 @@ Clock
 ``clk`` is the only pin of the core clock. Our H-tree takes it from the pin to five taps, and below each tap the level builds its own tree. The Liberty views carry the propagated tree in their arcs, so the SoC balances its clock to the ``clk`` pin and takes the latency from the view.
 
 ==============================================  ========  ========  ========  =========
-From ``clk`` (handoff-1)                        SS        TT        FF        Limit
+From ``clk`` (handoff-2)                        SS        TT        FF        Limit
 ==============================================  ========  ========  ========  =========
-mean arrival at the top's own registers (view)  513.4 ps  386.1 ps  314.8 ps
-H-tree root (``htree_root/Y``)                  134.8 ps            77.0 ps
-five taps (``htree_tap_*/Y``)                   240.3 to            142.5 to
-                                                243.2 ps            144.5 ps
-tap spread                                      2.9 ps              2.0 ps    15 ps
-insertion delay, flat                           561.8 ps            353.5 ps  650 ps
-skew, flat                                      53.7 ps             48.8 ps   120 ps
+mean arrival at the top's own registers (view)  507.6 ps  379.6 ps  308.7 ps
+H-tree root (``htree_root/Y``)                  149.0 ps            82.1 ps
+five taps (``htree_tap_*/Y``)                   243.8 to            144.8 to
+                                                252.4 ps            146.8 ps
+tap spread                                      8.6 ps              1.9 ps    15 ps
+insertion delay, flat                           569.7 ps            353.3 ps  650 ps
+skew, flat                                      58.0 ps             45.0 ps   120 ps
 ==============================================  ========  ========  ========  =========
 
-Arrivals are midway between the early and late arrival with the SDC's derates, which equals the arrival without them. Each engine adds 316.6 ps of insertion delay from its ``clk`` pin at SS and 199.2 ps at FF, with 49.3 ps and 37.9 ps of skew (handoff-1). ``pclk`` has its own small tree from its pin.
+Arrivals are midway between the early and late arrival with the SDC's derates, which equals the arrival without them, and ``clk`` is driven here from an ideal edge. The flat clock check drives it with the constraints' BUFx4 and takes the late arrival, so it reads about 11 ps more (580.9 ps at SS, flow-4). Each engine adds 316.9 ps of insertion delay from its ``clk`` pin at SS and 199.2 ps at FF, with 49.3 ps and 37.9 ps of skew (handoff-2). ``pclk`` has its own small tree from its pin.
 
 Rebuilding the H-tree
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/htree.tcl`` builds the tree in the top's clock tree stage, before the top's own trees. It finds the engines, the spine's macros and the keep-out's obstruction by query and then:
 
-- puts the first buffer 3 um from the ``clk`` pin and runs a trunk up the south arm to the bar, with a ``BUFx16f`` at most every 180 um;
-- lays the bar midway between the south engines' top edges and the north engines' bottom edges, passes each half's obstacles in one detour above or below, and places the root so that both halves are equally long;
+- puts the first buffer 3 um from the ``clk`` pin (drawn on M7 by the floorplan) and runs a trunk up the south arm to the bar, with a ``BUFx16f`` at most every 180 um;
+- lays the bar midway between the south engines' top edges and the north engines' bottom edges, and passes each half's obstacles in one detour above or below. An obstacle is the keep-out's obstruction or a macro whose abstract obstructs M6 or M7; the vote banks obstruct only M1 to M4, so the bar runs over them;
+- places the root so that both halves are equally long, detours included: 14 um west of the die centre, with halves of 178.18 um and no repeater in them (flow-4);
 - ends each half at a junction level with its engines' clock pins, and puts a ``BUFx12f`` tap buffer 3 um outside each engine's pin;
 - builds the spine branch up the north arm as long as an engine branch, with as many repeaters, and moves every other ``clk`` sink to the spine tap;
-- gives every tree net but the spine tap's a 0.16 um wide rule on M6 and M7.
+- gives every tree net but the spine tap's a rule of 0.16 um width and 0.072 um spacing on M6 and M7.
 
-The buffer cells, spacing and gaps are the ``HTREE_*`` settings in ``flow/fve_top.env``. The stage then pads the top's tree to the engines' mean insertion delay at SS, read from the engine's latency file, and after routing the tap buffers are swapped between threshold voltages to bring the taps together. A change to the script or its settings reruns the top from its clock tree stage on ``make route-top gds-top``, and ``make check-clock`` measures the result.
+The buffer cells, spacing and gaps are the ``HTREE_*`` settings in ``flow/fve_top.env``. The stage then pads the top's tree to the engines' mean insertion delay at SS, read from the engine's latency file, and sizes the junctions and the spine tap for equal tap arrivals. The routing stage holds the tree's nets to M6 and M7 (the router's per-net layer range, ``tools/top_settings.tcl``), sizes the junctions again on the global routes, and after routing the tap buffers are swapped between threshold voltages to bring the taps together. A change to the script or its settings reruns the top from its clock tree stage on ``make route-top gds-top``. ``make check-htree-top`` holds the routed tree to M6 and M7, its width and its rule, and ``make check-clock`` measures the taps, insertion and skew.
 
 Resets
 ------
@@ -110,7 +111,7 @@ APB
 Scan and test_mode
 ------------------
 
-There are 20 chains. ``scan_in`` and ``scan_out`` bits 4k to 4k+3 pass straight through to engine k's chains 0 to 3 (6,017 flops each, flow-2). Bits 16 to 18 are the top's ``clk`` chains (4,485 flops each) and bit 19 its ``pclk`` chain (84 flops, flow-3). ASAP7's scan flop has only an inverted output, so a chain may invert. The reset synchronizers are not in any chain.
+There are 20 chains. ``scan_in`` and ``scan_out`` bits 4k to 4k+3 pass straight through to engine k's chains 0 to 3 (6,017 flops each, flow-2). Bits 16 to 18 are the top's ``clk`` chains (4,485 flops each) and bit 19 its ``pclk`` chain (84 flops, flow-4). ASAP7's scan flop has only an inverted output, so a chain may invert. The reset synchronizers are not in any chain.
 
 Shift needs ``scan_en`` and ``test_mode`` at 1. ``test_mode`` takes both reset synchronizers out of the path, so the reset pins reach the registers directly, and the tester must hold them still while it shifts. The engines' extra reset register is not bypassed. The shift mode's constraints run both clocks at 10 ns and give every port 4 ns. In functional mode ``scan_en`` and ``test_mode`` must be 0, and the scan ports carry nothing (budget 100 ps).
 
@@ -176,24 +177,24 @@ Port                   Dir  Clock  Func max (ps)  Shift max (ps)  Hold margin (p
 Hold across the engine boundary
 -------------------------------
 
-Worst hold slack of each group of engine ports over the four copies, flat with both levels' netlists and the flow's extraction, in functional mode (handoff-1; shift mode gives the same figures):
+Worst hold slack of each group of engine ports over the four copies, flat with both levels' netlists and the flow's extraction, in functional mode (handoff-2; shift mode gives the same figures):
 
 =================================  =========  =========
 Path                               SS         FF
 =================================  =========  =========
-broadcast into an engine           208.99 ps  101.14 ps
-``bcast_credit`` out               121.78 ps  50.00 ps
-load into an engine                215.60 ps  102.20 ps
-``leaf_credit`` in                 254.31 ps  120.13 ps
-leaf record out                    63.75 ps   24.77 ps
-status out                         105.14 ps  46.60 ps
-scan in                            195.07 ps  106.10 ps
-scan out                           238.70 ps  123.50 ps
-reset in                           287.78 ps  136.69 ps
-whole design                       29.21 ps   4.72 ps
+broadcast into an engine           191.87 ps  91.19 ps
+``bcast_credit`` out               150.29 ps  65.67 ps
+load into an engine                201.66 ps  96.75 ps
+``leaf_credit`` in                 223.17 ps  106.80 ps
+leaf record out                    68.41 ps   32.70 ps
+status out                         147.32 ps  68.98 ps
+scan in                            161.13 ps  92.05 ps
+scan out                           242.95 ps  130.96 ps
+reset in                           325.37 ps  155.37 ps
+whole design                       36.67 ps   11.46 ps
 =================================  =========  =========
 
-The worst hold end at FF is the top's ``depth_data[48]`` input against its 0 ps minimum delay, and inside the engines it is 12.31 ps. Hold buffers are 6.04% of the engine's cell area and 0.45% of the top's.
+The worst hold end at FF is inside the top's mean-shift lanes, and inside the engines it is 12.31 ps. Hold buffers are 6.04% of the engine's cell area and 0.62% of the top's.
 
 What was not checked
 --------------------

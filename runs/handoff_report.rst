@@ -1,5 +1,8 @@
-Hand-off run handoff-1
-======================
+Hand-off runs
+=============
+
+handoff-1
+---------
 
 ``make handoff HANDOFF_SOURCE=... NUM_THREADS=4`` on the top of flow-3 (commit 9c8f8ab, RTL of commit e75b088) and the engine of flow-2 (eco-1's databases), in 1 minute 46 seconds, from the scripts of commit e981d8e and the hand-off files added after it. The source was a copy of those two levels' routed files, views and content stamps, taken from the build folder before its top was rebuilt. The stamps agreed with the files: the engine's views and GDS come from its routed database, the top was routed against those views, and its GDS from its final DEF and the engine's GDS.
 
@@ -52,3 +55,42 @@ mean arrival at the top's registers, SS  513.4 (view)     n/a
 The slack and hold figures equal flat-3's. The arrivals here are midway between the early and late arrival under the SDC's derates; the flat clock check of flow-3 takes the late arrival without derates, which explains the differences of up to 1.6 ps. Shift mode gave the same hold at both corners as functional mode.
 
 Not checked: the top's views were read back by no tool, and the top's abstract pins were not compared with its netlist. The first attempt on the build folder itself failed at the stamp comparison (``fve_top/gds.inputs does not match``), because its top had been routed again since its GDS; the copy above was used instead.
+
+handoff-2
+---------
+
+``make handoff NUM_THREADS=4`` on the build folder itself, with flow-4's top and flow-2's engine, in 2 minutes 26 seconds. The stamps agreed with the files. The tree now runs on M6 and M7 from an M7 ``clk`` pin, with the root 14 um west of the centre, and the top's own tree is bounded to 30 ps of skew. Excerpt of ``fve_top_clock_hold.rpt``, SS, functional mode::
+
+    arrival htree_tap_engine0/Y        252.4
+    arrival htree_tap_engine1/Y        243.8
+    arrival htree_tap_spine/Y          247.9
+    arrival htree_root/Y               149.0
+    taps spread 8.6
+    sinks fve_top    count  13465 min   511.9 mean   519.2 max   568.1
+    sinks u_engine0  count  24088 min   520.4 mean   537.2 max   569.7
+    sinks u_engine1  count  24088 min   511.7 mean   528.5 max   561.1
+    flat from clk: insertion 569.7 skew 58.0
+    hold flat wns 36.67
+    hold boundary leaf out 68.41 from u_engine1/u_leaf_tx.leaf_data[52]$_SDFF_PP0_/QN to u_leaf_merge.port_data[1][52]$_DFF_P_/D
+
+FF, functional mode::
+
+    taps spread 1.9
+    flat from clk: insertion 353.3 skew 45.0
+    hold flat wns 11.46
+    hold fve_top 11.46 from u_meanshift.lane[2].u_lane.kernel_parts[2][2]$_DFF_P_/QN to u_meanshift.lane[2].u_lane.kernel_axis[1][15]$_DFF_P_/SI
+    hold boundary leaf out 32.70 from u_engine1/u_leaf_tx.leaf_data[52]$_SDFF_PP0_/QN to u_leaf_merge.port_data[1][52]$_DFF_P_/D
+    hold buffers are 0.62% of cell area, under the limit of 7%     (top)
+
+=======================================  ===============  ===============
+Figure (ps)                              handoff-1        handoff-2
+=======================================  ===============  ===============
+tap spread, SS / FF                      2.9 / 2.0        8.6 / 1.9
+root arrival, SS / FF                    134.8 / 77.0     149.0 / 82.1
+insertion delay, flat, SS / FF           561.8 / 353.5    569.7 / 353.3
+skew, flat, SS / FF                      53.7 / 48.8      58.0 / 45.0
+hold WNS, flat, SS / FF                  +29.21 / +4.72   +36.67 / +11.46
+mean arrival at the top's registers, SS  513.4 (view)     507.6 (view)
+=======================================  ===============  ===============
+
+The taps are further apart at SS because the west half of the bar now carries the detour around the keep-out alone (design review H2). The engines east of the root are clocked 8.5 ps before those west of it at SS, which the flat figures include.

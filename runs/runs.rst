@@ -336,6 +336,39 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0 (router)
      - 10,380
      - this table
+   * - so-top-6
+     - top
+     - sign-off run, slack and clocks only
+     - e75b088
+     - +23.84 SS, +158.24 FF (sign-off)
+     - 0
+     - +37.24 SS, +4.55 FF
+     - n/a
+     - n/a
+     - n/a
+     - this table
+   * - extraction-1
+     - both
+     - flow and sign-off parasitics compared
+     - d459bff, e75b088
+     - engine +8.46 / +6.08, top +15.64 / +23.53 (flow / sign-off parasitics)
+     - 0
+     - engine +4.02 / +3.18 FF, top +11.46 / +4.11 FF
+     - n/a
+     - n/a
+     - n/a
+     - this table
+   * - handoff-2
+     - both, flat
+     - hand-off views and report
+     - e75b088
+     - +15.64 SS (functional)
+     - 0
+     - +36.67 SS, +11.46 FF
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff_report.rst``
 
 Notes on the rows:
 
@@ -362,3 +395,6 @@ Notes on the rows:
 - handoff-1 is ``make handoff`` on a copy of flow-3's top and flow-2's engine, in 1 minute 48 seconds on 4 threads: the top's abstract and its timing views at SS, TT and FF, the engine's port budgets, and the flat tap-arrival and hold report at SS and FF in both modes. Its slack and hold equal flat-3's; the taps are within 2.9 ps at SS and 2.0 ps at FF, and the mean arrival at the top's own registers is 513.4 ps at SS, 386.1 ps at TT and 314.8 ps at FF.
 - flow-4a rebuilt the top with the H-tree held to M6 and M7, the bar over the vote banks and ``clk`` moved onto M7 by the tree script, at the floorplan's 0.032 um pin width. The router left three violations at the pin: a port bridge and a non-rectangular joint where the 0.16 um wire met the narrow pin, and one at ``scan_in[19]``'s M5 pin 0.18 um beside it. The floorplan now draws ``clk`` on M7 at the tree's width and keeps the south edge's other pins 1 um from it.
 - flow-4 is ``make flow-all check-htree-top`` at commit 9e88ef9 on 8 threads, with the top synthesized as in synth-3 and the engine of flow-2 (its stages were run again and gave the same databases). The root stands 14 um west of the centre, both halves of the bar are 178.18 um, the H-tree layer check passes on all 10 nets, and the flat clock check gives taps within 8.6 ps at SS and 2.0 ps at FF, insertion 580.9 and 358.4 ps, skew 61.3 and 44.8 ps, the root at 150.5 and 82.9 ps, and level means of 528.4 ps (top) and 542.9 ps (engines) at SS. Global routing left 4 tracks on 4 edges above the capacity that the 0.25 adjustment leaves, and 18 on 18 edges after repair, all on tracks that the adjustment holds back; detailed routing ended with no violation.
+- so-top-6 is ``signoff run signoff/fve_top.toml --only slack,clocks -j 3`` with its own folder on flow-4's top, in 46 minutes beside a CI run. Both checks pass. Setup is +23.84 ps at SS and hold +4.55 ps at FF (so-top-4: +13.56 and +1.00 ps). The port registers lie within 10.8 ps of the top's mean arrival at SS (so-top-4: 32.8 ps at ``u_pose_out.pose_data[9]``), now worst at ``u_pose_out.pose_valid``, and the top's clock skew is 28.6 ps.
+- extraction-1 is ``make compare-extraction-fve_engine`` (flow-2's engine against so-engine-2's parasitics) and ``make compare-extraction-fve_top COMPARE_RUN=fve_top.quick`` (flow-4's top against so-top-6's), the flow's own timer on both sets of parasitics, over the 500 worst ends of each check. The engine's worst setup reads +8.46 ps on the flow's parasitics and +6.08 ps on sign-off's, and the worst difference at one end is -4.44 ps for setup and -2.44 ps for hold. The top's hold at FF reads +11.46 and +4.11 ps, with -11.45 ps at the worst end; its setup reads better on sign-off's parasitics (+23.53 against +15.64 ps), with -11.36 ps at the worst end. The rest of the gap to the sign-off command's own figures (engine +0.33 ps at SS in so-engine-2) lies in the timers, not in the extraction.
+- handoff-2 is ``make handoff`` on flow-4's top and flow-2's engine in the build folder, in 2 minutes 26 seconds on 4 threads: taps within 8.6 ps at SS and 1.9 ps at FF, flat insertion 569.7 and 353.3 ps, flat hold +36.67 and +11.46 ps, hold buffers 0.62% of the top's cell area.
