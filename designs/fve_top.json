@@ -75,7 +75,8 @@
       "+test=ties",
       "+test=clamp",
       "+test=geometry",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=swap"
     ]
   },
   "spec": "doc/specification.rst",

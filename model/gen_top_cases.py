@@ -937,6 +937,63 @@ def case_protocol(rng):
     return case
 
 
+SWAP_DELAYS = (62, 101, 128)
+SWAP_BACKGROUND = 3000
+SWAP_BANDS = (1250, 1500)
+
+
+def swap_full(width):
+    """Two lines between the bands, where every lane votes joint 0 at weight 1500."""
+    return [[1400 - 10 * x - 40 * y if y < 2 else 0 for x in range(width)] for y in range(8)]
+
+
+def swap_trickle(width):
+    """Line 0 below the lower band, where lane 0 alone votes joint 0 at weight 300."""
+    return [[1000 + 20 * x if y == 0 else 0 for x in range(width)] for y in range(8)]
+
+
+def case_swap(rng):
+    case = Case("swap", 60)
+    width, height = 8, 8
+    camera = small_camera(width, height)
+    start(case, width, height, (camera, camera), background=SWAP_BACKGROUND, vote_threshold=100,
+          ms_iterations=2)
+    weights = [(300 if lane == 0 else 0, 0, 1500, 0) for lane in range(4)]
+    case.load_trees([band_tree(0, weights[lane], SWAP_BANDS, SWAP_BACKGROUND) for lane in range(4)])
+    run(case)
+
+    # Two trickle frames first, whose poses are then held: one at the port and one in
+    # mean-shift, which the next swap waits for
+    case.pose_ready(READY_HELD)
+    case.go()
+    case.frame(swap_trickle(width), 0)
+    case.frame(swap_trickle(width), 1)
+    case.hold()
+    case.source_wait()
+
+    # Each pair: a frame that fills joint 0 at weight 1500, whose swap waits on the held
+    # poses, then a frame whose few votes for joint 0 at weight 300 reach the filter while
+    # the held poses are let go. The delay after the second frame is released sets where
+    # the swap falls among those votes. The delays were found with the probe wrapper
+    # tb/probes/swap_probe.sv and hold only for this timing of the design: the first two
+    # pairs put a vote in the compare stage, and the third keeps the second's timing.
+    for delay in SWAP_DELAYS:
+        case.go()
+        case.frame(swap_full(width), 1)
+        case.hold()
+        case.source_wait()
+        case.op("WAIT_CYCLES", 0, 0, 1500)
+        case.go()
+        case.frame(swap_trickle(width), 0)
+        case.hold()
+        case.op("WAIT_CYCLES", 0, 0, delay)
+        case.pose_ready(READY_ALWAYS, len(case.pose_beats()) - 32)
+        case.source_wait()
+    case.pose_ready(READY_ALWAYS)
+    end_checks(case)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "votes": case_votes,
@@ -949,6 +1006,7 @@ CASES = {
     "clamp": case_clamp,
     "geometry": case_geometry,
     "protocol": case_protocol,
+    "swap": case_swap,
 }
 
 

@@ -76,17 +76,125 @@ The top's check needs about 16 GB in its proof steps, and other jobs filled the 
 - ``build/top.mutants.oom`` gave 26 of 30 and 18 of 20. The step that tries survivors for differences that no output uses was killed (``yosys exited with -9``), so survivors 5 and 21 below stayed in the count.
 - ``build/top.mutants`` gave 28 of 30 and 18 of 20, the figure in the table and the same as the earlier run with ``protocol``. Mutants 5 and 31 were proved unchanged and 21 was set aside, but the proof step for the other survivors was killed in the same way, so survivors 2, 15, 92 and 101 were not tried for equivalence.
 
+Survivors after the protocol runs
+---------------------------------
+
+We ran the mutant check of both levels again on the frozen RTL, one level after the other at ``-j 4``, the top alone on the machine for its proof steps:
+
+- ``signoff run signoff/fve_engine.toml --only mutants -j 4 --out build/signoff/fve_engine.mutants``: 27 of 30 and 17 of 20, survivors 5, 20, 28, 92, 98 and 99 (445 s).
+- ``signoff run signoff/fve_top.toml --only mutants -j 4 --out build/signoff/fve_top.mutants``: 28 of 30 and 18 of 20, survivors 2, 15, 92 and 101 (1,417 s). Its proof steps ran to the end this time, and 5 and 31 were again proved unchanged and 21 set aside.
+
+The check names each survivor by its source line and unit. Where a loop or an array gives several candidates, we took the exact register from the check's mutated netlist, in which each mutant is one term switched by its number:
+
+==========  ==================================================================================================
+Survivor    Mutation
+==========  ==================================================================================================
+engine 5    ``u_leaf_tx.marker_take`` without its ``input_valid == '0`` term
+engine 20   bit 4 cleared where ``older`` returns its first argument, in the stage that loads lane 2's ``pending``
+engine 28   the reset write of ``request_in[0][0].valid`` sent to slice 2, so slice 0's bit is not reset
+engine 92   ``read_issued`` of window bank 11 set in every cycle outside reset
+engine 98   no reset of ``ring[4].walking`` in lane 3
+engine 99   no reset of ``request_in[0][7].valid``
+top 2       ``update_idle`` of vote bank 0's update engine without its ``!walking`` term
+top 15      ``read_issued`` of window bank 4 in ``u_engine1`` set in every cycle outside reset
+top 92      no reset of ``request_in[1][0].valid`` in ``u_engine3``
+top 101     no reset of ``age_q[2]`` in lane 3 of ``u_engine1``
+==========  ==================================================================================================
+
+Note that 92 and 15 differ from the reading in the earlier list: the term is held at 1 in the running branch, so the bank's output register loads the SRAM's output in every cycle and not only during reset.
+
+Proofs
+------
+
+By our reading of the RTL, no bench run can show these mutants at the ports, apart from engine 20, so we tried to prove each one equal to the RTL with the equivalence checker. ``tools/mutant_proof.py`` writes each mutant as text edits of a copy of the RTL, synthesizes the copy, and proves that netlist equal to the mutant's RTL and then to the original RTL, from a reset of 40 cycles with free registers (``tools/README.rst`` has the details). The engine is proved at its own ports, which covers its four copies at the top. Its copies hold ``rst_n`` low for at least 32 cycles, the minimum that the specification sets for the engine, because the lost resets show under a one-cycle reset, which the engine does not support. The vote update is proved at its own ports. SRAMs are black boxes compared at their pins.
+
+=========  ====================================================================  ====================================
+Survivor   Result of the original RTL against the mutant's netlist               Folder under ``build/mutant_proofs``
+=========  ====================================================================  ====================================
+top 2      proved equal (exit 0), in 13 s                                        ``top-2``
+engine 99  not equal (exit 1), at a window bank's pins                           ``engine-99``
+engine 98  undecided (exit 2): no relation found within 1,603 s                  ``engine-98``
+top 15     undecided (exit 2): no relation found within 799 s                    ``top-15``
+top 101    undecided (exit 2): no relation found within 799 s                    ``top-101``
+engine 5   undecided (exit 2): no relation found within 721 s                    ``engine-5``
+engine 92  stopped after about a minute, to leave the memory to the top's check  ``engine-92``
+engine 28  not run
+top 92     not run
+engine 20  not tried, since it changes when window writes happen
+=========  ====================================================================  ====================================
+
+In every run that got that far, the mutant's netlist was first proved equal to the mutant's own RTL (exit 0). Top 2 is closed by its proof: ``sram_ce`` is set in every cycle in which ``walking`` is, so the term is redundant, and the checker found that within the unit. The undecided ones need a relation between registers that differ in both designs until they are next loaded, such as a bank's output register that only a later read makes equal again, and the search did not find one.
+
+Engine 99 is not equal at the pins of the window banks. The checker's difference is at the chip-enable pin of bank 6 with ``rst_n`` low: the valid bit that keeps its value in the first reset cycle lets a probe read the bank once more during the reset. The read data is not loaded into the bank's output register, since ``read_issued`` is reset in that cycle, so we expect nothing to reach the ports. The checker cannot show that with the banks as black boxes, and we did not prove it with memory models, so the survivor stays open. Engine 28 and top 92 lose the same reset in another slice and port, and were not run.
+
+The bad input ``bad-vote-update``, which leaves ``!v_valid`` out of ``update_idle``, was refuted, so the script was seen to fail.
+
+Swap of the vote halves
+-----------------------
+
+The filter in the leaf merge clears the full flag of a vote that is in its compare stage when the vote halves swap. The timing record listed that no run reached this case. The testbench cannot see the filter, so we built a probe, ``tb/probes/swap_probe.sv``, which wraps the top's testbench and prints the filter's three stages at every swap. It is built outside the sign-off command with Verilator, from the kit's cell models for the reset synchronizer, ``tb/models``, the files of ``designs/fve_top.json`` in their order, the testbench and the probe::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -DFUNCTIONAL -DUNIT_DELAY= --top-module swap_probe --Mdir build/probe/obj -o probe \
+      -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+      -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+      tb/models/*.sv $(python3 -c "import json; print(' '.join(json.load(open('designs/fve_top.json'))['files']))") \
+      tb/fve_top_tb.sv tb/probes/swap_probe.sv
+    build/probe/obj/probe +test=swap +period_ns=0.714
+
+The new run ``swap`` (``tests/cases/top/README.rst``) holds two poses, so the swap after a frame that fills joint 0 at weight 1500 waits, while the next frame sends a few votes for joint 0 at weight 300. ``pose_ready`` then rises after a set delay. Because the engines' vote times move with every earlier event, we found the delays by running the probe over a range of delays, pair by pair. With delays of 62, 101 and 128 cycles the probe shows::
+
+    PROBE swap at clk cycle 8938: lookup 0001 compare 1000 decide 0000, markers 1 1 1 1, full 0001
+    PROBE vote of engine 3 in the compare stage at the swap: joint 0, full flag 1
+    PROBE swap at clk cycle 10775: lookup 0000 compare 0010 decide 0000, markers 1 1 1 1, full 0001
+    PROBE vote of engine 1 in the compare stage at the swap: joint 0, full flag 1
+    BENCH PASS
+
+The run passes on the frozen RTL, and the top's design description now lists ``+test=swap``, twelve runs, the most that the bench check takes. A copy of the leaf merge without the clear in the compare stage, built outside the repository, fails it at the first of these swaps with ``a_drop_safe`` of engine 3, so the run now reaches the case. The third swap has no vote in the compare stage, and its pair only keeps the timing of the second. The delays hold only for the present timing of the design: after a change that moves it, the probe must be run again, and a run that no longer hits the case still passes.
+
+Bench time with ``swap``
+------------------------
+
+``signoff run signoff/fve_top.toml --only design,bench -j 4 --out build/signoff/top.bench``, run three times while other jobs shared the machine. The bar is 40 s for the runs together.
+
+============  =======  ============  =======
+Top run       Seconds  Top run       Seconds
+============  =======  ============  =======
+workload      7.16     frames        2.87
+votes         4.15     ties          1.32
+resets        4.24     clamp         2.84
+empty         2.93     geometry      3.69
+stopload      4.25     protocol      2.91
+backpressure  2.14     swap          1.48
+all           39.96
+============  =======  ============  =======
+
+That was the last run, at a load average of about 10. The two before it summed to 42 s (load about 5, beside one of the proofs) and 40 s (load about 2.4), and the check noted both as over 40 s. ``swap`` costs 1.5 to 2 s, most of it in its model load, so the top's runs now sit at the bar and not 3 s under it. We did not shorten other runs for it. Moving the case into ``votes``, whose forest it could share, saved about 1 s in a trial, but no delay that we tried there put a vote in the compare stage, so we kept a run of its own.
+
+Counts
+------
+
+The check after the change, again one level after the other at ``-j 4`` (bars 26 of 30 and 14 of 20):
+
+================  ==========================================  =============================================
+Level, draw       Before (``build/signoff/LEVEL.mutants``)    After (``build/signoff/LEVEL.mutants.after``)
+================  ==========================================  =============================================
+engine, all       27 of 30 (2 proved unchanged, 1 set aside)  27 of 30 (2 proved unchanged, 1 set aside)
+engine, control   17 of 20 (1 proved unchanged)               17 of 20 (1 proved unchanged)
+top, all          28 of 30 (2 proved unchanged, 1 set aside)  28 of 30 (2 proved unchanged, 1 set aside)
+top, control      18 of 20                                    18 of 20
+================  ==========================================  =============================================
+
+The survivors are the same. The check names ``swap`` as the catching run for 24 of the top's mutants, but it catches none of the survivors. The proof of top 2 is our own, so the check still counts it. A first top run after the change (``build/signoff/fve_top.mutants.after.oom``) shared the machine with the proofs of top 15 and top 101 and with other jobs, and its proof steps were killed for lack of memory (``yosys exited with -9``), which left 26 of 30. We ran it again alone. The engine's RTL and testbench did not change, so its second run repeats the first.
+
 What is left
 ------------
 
-Numbers are those of ``mutants/mutants.csv`` in ``build/engine.mutants`` and ``build/top.mutants``. Every remaining survivor changes nothing at the ports under the resets that the specification allows. We judged this by reading the RTL. None of it was proved, so the check still counts them.
+Only top 2 is closed. Every other survivor still counts in the check, and none of them is closed by the reasoning below, which was done by reading the RTL.
 
-- Engine 5, ``u_leaf_tx.marker_take`` without its ``input_valid`` term. The dispatcher requests the marker only after ``lanes_busy`` has been low for a cycle, and a lane stays busy while its vote is in ``leaf_valid`` or ``vote_valid``, two cycles before the transmitter's input register. No vote can be in that register while the marker is requested.
-- Engine 92 and top 15, ``read_issued`` of a window bank set during reset. The bank output register is loaded in the cycle after every read, and its content is used only in the cycle after that load, so a load during reset is never seen.
-- Engine 98, 99 and 28, top 92 and 101: lost resets of one ring stage's ``walking`` flag, of the ``request_in`` valid bits (28 moves one slice's reset write to another slice) and of ``age_q``. Each of these registers takes the value of a register that is itself reset, one stage earlier, so a reset of two cycles or more clears it anyway. The engine receives the top's reset, which lasts at least 32 cycles. A one-cycle reset would show the first two, but the dispatcher's ``a_retire`` check fails on such a reset (and on a two-cycle reset in the four-state simulator), so we do not apply one.
-- Engine 20, bit 4 of a lane's oldest-line distance held at 0. The retire line then moves less far when that lane alone holds a line 16 or more lines ahead of it, which delays window writes by at most one pixel's walk and changes no result. Only an exact timing model could tell.
-- Top 2, ``update_idle`` of a vote bank without its ``!walking`` term. The edge that sets ``walking``, and every edge while it stays set, also sets ``sram_ce``, so ``sram_ce`` is high in every cycle in which ``walking`` is, and the unit is not idle during a walk either way.
-
-Top 5, a lost reset of the register block's ``access_done`` like those above, was proved unchanged in the second top run, and top 21, address bit 1 of vote bank 4 inverted at its pin, was set aside there.
-
-The engine's pending row, "25 of 30 caught", no longer fails, and the check asks for it to be removed.
+- Engine 99, 28 and top 92 (lost resets of a crossbar request's valid bit). The checker refutes engine 99 at a window bank's chip enable during a reset. We expect that read to stay invisible at the ports, since ``read_issued`` is reset in the same cycle, but a proof needs models of the twelve banks in place of the black boxes.
+- Engine 92 and top 15 (a bank's output register loaded in every cycle). The consumers take ``bank_q`` only in the cycle after a read, which loads it again. The checker found no relation within its budget for top 15, and engine 92 was stopped.
+- Engine 98 and top 101 (lost resets of ``ring[4].walking`` and ``age_q[2]``). Each takes a reset register's value in the second cycle of a reset of 32 cycles or more, and ``age_q[2]`` only reaches the ``older`` tree as its first argument, which an entry without its valid bit never passes. Both proofs were undecided.
+- Engine 5 (``marker_take`` without ``input_valid``). The marker is requested only after the lanes have been idle for a cycle, so no vote is in that register. Its proof was undecided.
+- Engine 20 (bit 4 of a lane's oldest-line distance held at 0). This mutant is not equal to the RTL: it delays window writes when one lane alone holds a line 16 or more lines ahead. Only a test that checks the cycle of a window write or a broadcast credit can catch it, and we did not write one.
+- The ``swap`` run reaches the compare stage at a swap only with the present timing. It passes, so a change of timing that makes it miss the case would not show. The probe has to be rerun after any RTL change.
