@@ -125,7 +125,7 @@ As analysed in the top's sign-off configuration, the grid is fed at bumps on a 4
 =======================================  ==========  ==========  ============
 Static IR drop                           VDD         VSS         Run
 =======================================  ==========  ==========  ============
-whole top, worst (at vote bank 1)        1.30%       1.22%       so-top-4
+whole top, worst (at vote bank 1)        1.31%       1.22%       release-1
 top grid, at the engines' supply         0.61%       0.50%       so-top-4
 engine's own grid                        0.80%       0.91%       so-engine-2
 =======================================  ==========  ==========  ============

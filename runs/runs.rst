@@ -369,6 +369,17 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - n/a
      - n/a
      - ``handoff_report.rst``
+   * - release-1
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels
+     - e75b088 (scripts 48160b4)
+     - engine +0.33 SS, +129.11 FF; top +23.84 SS, +158.24 FF (sign-off)
+     - 0
+     - engine +36.67 SS, +5.61 FF; top +37.24 SS, +4.55 FF
+     - engine none; top 18 tracks over the held-back capacity, on free tracks
+     - 0 (router and sign-off)
+     - engine 15,688; top 10,093
+     - ``signoff_release.rst``
 
 Notes on the rows:
 
@@ -398,3 +409,4 @@ Notes on the rows:
 - so-top-6 is ``signoff run signoff/fve_top.toml --only slack,clocks -j 3`` with its own folder on flow-4's top, in 46 minutes beside a CI run. Both checks pass. Setup is +23.84 ps at SS and hold +4.55 ps at FF (so-top-4: +13.56 and +1.00 ps). The port registers lie within 10.8 ps of the top's mean arrival at SS (so-top-4: 32.8 ps at ``u_pose_out.pose_data[9]``), now worst at ``u_pose_out.pose_valid``, and the top's clock skew is 28.6 ps.
 - extraction-1 is ``make compare-extraction-fve_engine`` (flow-2's engine against so-engine-2's parasitics) and ``make compare-extraction-fve_top COMPARE_RUN=fve_top.quick`` (flow-4's top against so-top-6's), the flow's own timer on both sets of parasitics, over the 500 worst ends of each check. The engine's worst setup reads +8.46 ps on the flow's parasitics and +6.08 ps on sign-off's, and the worst difference at one end is -4.44 ps for setup and -2.44 ps for hold. The top's hold at FF reads +11.46 and +4.11 ps, with -11.45 ps at the worst end; its setup reads better on sign-off's parasitics (+23.53 against +15.64 ps), with -11.36 ps at the worst end. The rest of the gap to the sign-off command's own figures (engine +0.33 ps at SS in so-engine-2) lies in the timers, not in the extraction.
 - handoff-2 is ``make handoff`` on flow-4's top and flow-2's engine in the build folder, in 2 minutes 26 seconds on 4 threads: taps within 8.6 ps at SS and 1.9 ps at FF, flat insertion 569.7 and 353.3 ps, flat hold +36.67 and +11.46 ps, hold buffers 0.62% of the top's cell area.
+- release-1 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 48160b4, in 2 hours 35 minutes, followed by ``make handoff``. Both levels gave SIGNOFF PASS with an empty ``signoff/pending``, and the flat clock check, flat timing and the target scripts passed. The engine's databases equal flow-2's and the top's flow-4's. The run wrote ``signoff.csv``.

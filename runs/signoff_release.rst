@@ -1,0 +1,55 @@
+Release run release-1
+=====================
+
+``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 48160b4, with an empty build folder, in 2 hours 35 minutes. It rebuilt both levels from the RTL of commit e75b088 to GDS. The engine's stages gave flow-2's databases again and the top's gave flow-4's, since the flow repeats exactly at a fixed thread count. The sign-off command then ran in full on the engine (45 minutes) and on the top (90 minutes), each with ``--record``, and the clock, target and flat timing scripts ran on the sign-off run's parasitics. ``make handoff`` followed in the same checkout.
+
+Verdicts::
+
+    SIGNOFF PASS fve_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fve_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Lines of the top's run::
+
+    PASS  coverage     8 of 8 items passed, 174 s
+    PASS  crossings    9 of 9 items passed, 194 s
+    PASS  lvs          7 of 7 items passed, 1524 s
+    PASS  mutants      2 of 2 items passed, 1759 s
+    PASS  slack        36 of 36 items passed, 2238 s
+    PASS  clocks       16 of 16 items passed, 3394 s
+    PASS  ir           2 of 2 items passed, 4734 s
+    PASS  drc          3 of 3 items passed, 5079 s
+    PASS  goals        2 of 2 items passed, 0 s
+
+The own scripts (the flat clock check and the target scripts on the flow's parasitics, flat timing on the sign-off run's)::
+
+    PASS taps at slow within 8.6 ps (limit 15)
+    PASS insertion at slow 580.9 ps (limit 650)
+    PASS skew at slow 61.3 ps (limit 120)
+    PASS taps at fast within 2.0 ps (limit 15)
+    PASS insertion at fast 358.4 ps (limit 650)
+    PASS skew at fast 44.8 ps (limit 120)
+    PASS fve_top_flat_setup_slow_func: 18.77 ps
+    PASS fve_top_flat_hold_slow_func: 36.66 ps
+    PASS fve_top_flat_setup_fast_func: 157.85 ps
+    PASS fve_top_flat_hold_fast_func: 4.17 ps
+    SLVT is 11.0% of cells, within the limit of 25%
+    hold buffers are 6.04% of cell area, under the limit of 7%
+    utilization is 62.0% of the die, within the limit of 63%
+    SLVT is 14.3% of cells, within the limit of 25%
+    hold buffers are 0.62% of cell area, under the limit of 7%
+
+================================  ==========================  ===================
+Figure                            so-engine-2 / so-top-4      release-1
+================================  ==========================  ===================
+engine setup SS / FF              +0.33 / +129.11 ps          the same
+engine hold SS / FF               +36.67 / +5.61 ps           the same
+top setup SS / FF                 +13.56 / +165.59 ps         +23.84 / +158.24 ps
+top hold SS / FF                  +29.00 / +1.00 ps           +37.24 / +4.55 ps
+top port registers from the mean  32.8 ps                     10.8 ps
+top clock skew (sign-off)         39.4 ps                     28.6 ps
+top IR drop VDD / VSS             1.30% / 1.22%               1.31% / 1.22%
+top power on the workload         760.2 mW                    759.9 mW
+flat setup SS / hold FF           +15.06 / +4.72 ps (flat-3)  +18.77 / +4.17 ps
+================================  ==========================  ===================
+
+The drop and power figures are estimates, since the SRAMs have typical-only models. Not run in release-1: the protocol models (``make model``, outside CI and sign-off). The top's bench run ``swap`` was added after commit 48160b4, so the release run's bench and mutant checks ran without it.
