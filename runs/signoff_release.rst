@@ -1,7 +1,7 @@
 Release run release-1
 =====================
 
-``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 48160b4, with an empty build folder, in 2 hours 35 minutes. It rebuilt both levels from the RTL of commit e75b088 to GDS. The engine's stages gave flow-2's databases again and the top's gave flow-4's, since the flow repeats exactly at a fixed thread count. The sign-off command then ran in full on the engine (45 minutes) and on the top (90 minutes), each with ``--record``, and the clock, target and flat timing scripts ran on the sign-off run's parasitics. ``make handoff`` followed in the same checkout.
+``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 48160b4, with an empty build folder, in 2 hours 35 minutes. It rebuilt both levels from the RTL of commit e75b088 to GDS. The engine's stages gave flow-2's databases again and the top's gave flow-4's, since the flow repeats exactly at a fixed thread count. The sign-off command then ran in full on the engine (45 minutes) and on the top (90 minutes), each with ``--record``, and the clock, target and flat timing scripts ran on the sign-off run's parasitics. ``make handoff`` followed in the same checkout, in 1 minute 39 seconds, and wrote every view; its tap-arrival and hold report equals handoff-2's line for line, but for session times.
 
 Verdicts::
 
