@@ -724,6 +724,38 @@ def case_protocol(seed):
     # frame end still releases the frame's last 23 lines, and an empty flushed frame follows.
     case.frame(scenes.body_before_wall(small_camera(32, 30), 2100, 3300, seed=70), 1)
     case.flushed_frame([[0] * 32], 0, 0, wait=False)
+
+    # Oldest line moving 16 lines at once. With the leaf credits held, lane 0 votes on the
+    # pixels of lines 0 to 2 until its credits, vote queue and ten slots are used up, and
+    # keeps the last two in its pixel queue. The dispatcher meanwhile reads the empty lines
+    # 3 to 17 and gives the pixels of line 18 to every lane, and lane 2 walks twelve tests
+    # on each. Once lane 0 has voted on line 2, the oldest line in flight is line 18, so
+    # every word of the next frame that waited on the write rule must go in.
+    case.op(OP_WAIT_IDLE)
+    jump_rng = random.Random(300)
+    own_then_outside = lambda rng: (0, 0, 511, 0)
+    outside_then_own = lambda rng: (511, 0, 0, 0)
+    no_vote = lambda rng, level: forests.NO_LEAF
+    jump_trees = [
+        forests.chain_tree(1, jump_rng, own_then_outside, lambda rng: -2000, leaf=no_vote,
+                           final_leaf=lane_leaf(0)),
+        forests.chain_tree(1, jump_rng, own_then_outside, lambda rng: 0, leaf=no_vote),
+        forests.chain_tree(MAX_TESTS, jump_rng, outside_then_own, lambda rng: 2000, leaf=no_vote),
+        forests.chain_tree(1, jump_rng, own_then_outside, lambda rng: 0, leaf=no_vote),
+    ]
+    case.load_forest(jump_trees)
+    case.configure(config_for(small_camera(8, 19), background=5000))
+    held = [[3900 + 20 * x for x in range(8)] for _ in range(3)]
+    walked = [[1900 + 20 * x for x in range(8)]]
+    before = held + [[0] * 8 for _ in range(15)] + walked
+    after = [[0] * 8 for _ in range(23)] + [[4100] + [0] * 7]
+    case.op(OP_CREDIT_MODE, CREDIT_HOLD | (2000 << 8))
+    result = case.frame(before, 0)
+    votes = sum(result.votes.values())
+    assert votes == 24
+    case.frame_in_steps(after, 1, {16: [(OP_GAP, 1200), (OP_CREDITS_HELD, 0),
+                                        (OP_WAIT_VOTES, ((case.frame_count - 1) << 32) | votes),
+                                        (OP_WAIT_CREDITS, 60)]})
     return case
 
 

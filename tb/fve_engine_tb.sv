@@ -649,10 +649,12 @@ module fve_engine_tb;
         OP_WAIT_CREDITS: begin
           if (bcast_credits != BCAST_DEPTH) begin
             if (cycle - wait_start > longint'(argument[31:0])) begin
-              fail($sformatf("broadcast credits still out %0d cycles after the last word", argument[31:0]));
+              fail($sformatf("broadcast credits still out %0d cycles into the wait", argument[31:0]));
             end
             return;
           end
+          $display("broadcast credits back %0d cycles into the wait, at most %0d allowed",
+                   cycle - wait_start, argument[31:0]);
           pc += 1;
         end
 
