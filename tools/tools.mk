@@ -8,6 +8,7 @@ EQUIV       ?= eqcheck
 VIEWER      ?= openroad -no_init -exit
 KLAYOUT     ?= klayout
 STA         ?= sta
+VERILATOR   ?= verilator
 
 NUM_THREADS ?= 8
 
