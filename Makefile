@@ -103,7 +103,8 @@ mutants: mutants-engine mutants-top
 # OWN CHECKS IN CI
 gates: flow-gate-bad gate-place-engine gate-place-top gate-route-engine gate-route-top flat-timing flat-timing-bad
 
-checks-ci: checks-bad port-budgets-check handoff-bad scan-engine scan-top xcheck-engine xcheck-top targets-engine targets-top
+checks-ci: checks-bad port-budgets-check handoff-bad scan-engine scan-top xcheck-engine xcheck-top targets-engine targets-top \
+	check-swap-probe check-swap-probe-bad
 
 # CONTINUOUS INTEGRATION
 # The layout's part (flow-ci) places both levels and runs early-engine and early-top.

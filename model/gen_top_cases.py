@@ -938,6 +938,8 @@ def case_protocol(rng):
 
 
 SWAP_DELAYS = (62, 101, 128)
+# Bad input of the swap probe check: every light vote has passed the filter before its swap.
+SWAP_MISSED_DELAYS = (300, 300, 300)
 SWAP_BACKGROUND = 3000
 SWAP_BANDS = (1250, 1500)
 
@@ -952,8 +954,8 @@ def swap_trickle(width):
     return [[1000 + 20 * x if y == 0 else 0 for x in range(width)] for y in range(8)]
 
 
-def case_swap(rng):
-    case = Case("swap", 60)
+def case_swap(rng, name="swap", delays=SWAP_DELAYS):
+    case = Case(name, 60)
     width, height = 8, 8
     camera = small_camera(width, height)
     start(case, width, height, (camera, camera), background=SWAP_BACKGROUND, vote_threshold=100,
@@ -977,7 +979,7 @@ def case_swap(rng):
     # the swap falls among those votes. The delays were found with the probe wrapper
     # tb/probes/swap_probe.sv and hold only for this timing of the design: the first two
     # pairs put a vote in the compare stage, and the third keeps the second's timing.
-    for delay in SWAP_DELAYS:
+    for delay in delays:
         case.go()
         case.frame(swap_full(width), 1)
         case.hold()
@@ -1007,6 +1009,7 @@ CASES = {
     "geometry": case_geometry,
     "protocol": case_protocol,
     "swap": case_swap,
+    "swap_missed": lambda rng: case_swap(rng, "swap_missed", SWAP_MISSED_DELAYS),
 }
 
 

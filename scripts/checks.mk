@@ -8,7 +8,8 @@ KIT_LEFS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2
 ENGINE_LEFS := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 TESTS_DIR   := $(BUILD_DIR)/tests
 
-.PHONY: checks scan-engine scan-top xcheck-engine xcheck-top targets-engine targets-top checks-bad
+.PHONY: checks scan-engine scan-top xcheck-engine xcheck-top targets-engine targets-top checks-bad \
+	check-swap-probe check-swap-probe-bad
 
 checks: scan-engine scan-top xcheck-engine xcheck-top targets-engine targets-top
 
@@ -59,6 +60,40 @@ xcheck-engine: $(ENGINE_DIR)/synth.v
 # The top runs with the engine's synthesized netlist in each of its four places.
 xcheck-top: $(TOP_DIR)/synth.v $(ENGINE_DIR)/synth.v
 	$(call reset_check,fve_top,$^,$(TOP_DIR)/checks/reset,tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv)
+
+# SWAP PROBE
+# The top run swap puts a vote in the leaf merge's compare stage at a swap of the vote halves
+# only with the present timing, and it still passes where it misses. The probe wrapper prints
+# the filter's stages at each swap, and the check fails unless a vote of a full joint is there.
+PROBE_DIR     := $(BUILD_DIR)/probe
+PROBE         := $(PROBE_DIR)/obj/probe
+PROBE_THREADS ?= 4
+PROBE_CELLS   := $(addprefix $(CELL_MODELS)/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
+top_design     = $(shell python3 -c "import json; design = json.load(open('designs/fve_top.json')); print($(1))")
+PROBE_FILES   := $(wildcard tb/models/*.sv) $(call top_design,' '.join(design['files'])) \
+	tb/fve_top_tb.sv tb/probes/swap_probe.sv
+PROBE_PERIOD  := $(call top_design,design['clocks'][0]['period_ns'])
+
+$(PROBE): $(PROBE_FILES) $(PROBE_CELLS) designs/fve_top.json
+	@mkdir -p $(PROBE_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+		-j $(PROBE_THREADS) --top-module swap_probe --Mdir $(PROBE_DIR)/obj -o probe \
+		$(addprefix -v ,$(PROBE_CELLS)) $(PROBE_FILES) > $(PROBE_DIR)/build.log 2>&1 \
+		|| { tail -n 20 $(PROBE_DIR)/build.log; exit 1; }
+
+# $(call swap_probe,RUN,LOG) runs the probe on a top run and reads its log.
+swap_probe = { $(PROBE) +test=$(1) +period_ns=$(PROBE_PERIOD) > $(2) 2>&1; status=$$?; \
+	python3 scripts/swap_probe_check.py $(2) --status $$status; }
+
+check-swap-probe: $(PROBE)
+	$(call swap_probe,swap,$(PROBE_DIR)/swap.log)
+
+# swap_missed is the run swap with delays after which every light vote has passed the filter
+# before its swap, so the bench passes and the probe check must fail.
+check-swap-probe-bad: $(PROBE)
+	@mkdir -p $(TESTS_DIR)/checks
+	! $(call swap_probe,swap_missed,$(TESTS_DIR)/checks/swap_missed.log) > $(TESTS_DIR)/checks/swap_missed.rpt
+	$(call expect_failure,$(TESTS_DIR)/checks/swap_missed.rpt,tests/cases/swap_probe/swap_missed.expected)
 
 # TARGETS
 # Each level is held to the limits on its own. Shares that are each within a limit give a
