@@ -187,14 +187,75 @@ top, control      18 of 20                                    18 of 20
 
 The survivors are the same. The check names ``swap`` as the catching run for 24 of the top's mutants, but it catches none of the survivors. The proof of top 2 is our own, so the check still counts it. A first top run after the change (``build/signoff/fve_top.mutants.after.oom``) shared the machine with the proofs of top 15 and top 101 and with other jobs, and its proof steps were killed for lack of memory (``yosys exited with -9``), which left 26 of 30. We ran it again alone. The engine's RTL and testbench did not change, so its second run repeats the first.
 
+Engine survivor 20
+------------------
+
+The mutant clears bit 4 of the older of ``age_group[0]`` and ``age_group[1]`` in lane 2, before that result is compared with ``age_group[2]``. Ring stages 0 to 7 of lane 2 therefore report their oldest line 16 lines nearer the retire line than it is, whenever that distance lies from 16 to 31. The dispatcher moves the retire line by the smallest distance of the lanes and its own, so with lane 2 walking pixels 16 lines past the retire line the line stays where it is, and the window holds back lines that the write rule allows.
+
+The distance reaches 16 only when the oldest line in flight moves by 16 or more lines within one gathering. The release rule keeps the dispatcher within about two lines of the oldest pixel, except among the last 23 lines of a frame, and an empty line still takes the dispatcher about 50 cycles, so some lane must hold an old line for several hundred cycles. Held leaf credits do that. We added a part to the engine's ``protocol`` run ("Engine bench cases", section "Runs"):
+
+- A frame of 19 lines of 8 pixels, in which lines 0 to 2 and line 18 are valid. Lane 0 votes on lines 0 to 2, lane 2 walks twelve tests on line 18, and every other walk ends after one test without a vote.
+- The leaf credits are held for 2,000 cycles. Lane 0 fills its 8 credits, 4 vote queue entries and 10 slots with 22 pixels and keeps the last two pixels of line 2 in its queue, while the dispatcher reads the empty lines and hands out line 18.
+- The next frame follows at once. After its first 8 lines (line 2 plus 24) the window stops, and the bench requires that no broadcast credit comes back (``OP_CREDITS_HELD`` 0) after a gap of 1,200 cycles.
+- The bench waits for the 24th vote of the first frame. No pixel of lines 0 to 17 is then in flight, so every waiting word may be written, and all 8 credits must be back within 60 cycles (``OP_WAIT_CREDITS`` 60).
+
+The bound of 60 cycles covers the gathering of the lanes' oldest lines, which takes a few cycles, and the eight writes. The only probes in that time are lane 2's on the bank of line 18, and one of the eight words (line 11 of the second frame) falls on that bank and may wait one turn of 10 cycles. The testbench gained only a printed line with the cycles that ``OP_WAIT_CREDITS`` waited, and its failure message now counts from the start of the wait.
+
+We built the engine bench with Verilator on the RTL and on a copy of the RTL with the mutation written into ``fve_lane.sv`` (a parameter picks lane 2), in ``build/t1``, and ran ``protocol``:
+
+==================  ============================================  ============================================
+Bench seed          RTL                                           Mutant copy
+==================  ============================================  ============================================
+1 (the check's)     credits back 5 cycles into the wait, PASS     still out after 60 cycles, BENCH FAIL
+2 to 6              credits back 7 to 15 cycles into the wait     still out after 60 cycles, BENCH FAIL
+==================  ============================================  ============================================
+
+With the bound at 1,000 cycles the mutant copy returned the credits 141 cycles into the wait, once lane 2 had finished line 18. Holds of 1,200 to 5,000 cycles gave the same split (1 to 7 cycles on the RTL, 141 to 149 on the mutant). The failing line of the mutant copy (``build/t1/mutant20_protocol.log``) is::
+
+    BENCH FAIL: broadcast credits still out 60 cycles into the wait (cycle 183192, run protocol, frame 28)
+
+``protocol`` grew from 129 to 132 us of simulated time. The checks, run one after the other at ``-j 4`` while other jobs shared the machine:
+
+- ``signoff run signoff/fve_engine.toml --only design,bench -j 4 --out build/signoff/engine.bench``: PASS, 11 runs, 25.0 s for the runs together (``protocol`` 2.3 s).
+- ``signoff run signoff/fve_engine.toml --only mutants -j 4 --out build/signoff/fve_engine.mutants``: PASS in 515 s. Mutant 20 is caught by ``test=protocol`` with the same failing line at the same cycle. This run replaced the folder of the earlier run of that name, so the count before it is the one in ``build/signoff/fve_engine.mutants.after``.
+- ``python3 -m pytest -q model``: 38 passed, the committed cases among them.
+
+================  =====================================================  ============================================
+Engine, draw      Before (``build/signoff/fve_engine.mutants.after``)    After (``build/signoff/fve_engine.mutants``)
+================  =====================================================  ============================================
+all               27 of 30 (2 proved unchanged, 1 set aside)             28 of 30 (2 proved unchanged, 1 set aside)
+control           17 of 20 (1 proved unchanged)                          17 of 20 (1 proved unchanged)
+================  =====================================================  ============================================
+
+The survivors are now engine 5, 28, 92, 98 and 99. The top was not run again, since neither its RTL, its testbench nor its runs changed.
+
+Two weaknesses remain. The part relies on lane 0 still holding line 2 when the dispatcher hands out line 18. ``OP_CREDITS_HELD`` shows that line 2 was held, but nothing in the bench shows that line 18 had been reached before the credits came back, so a change of the queue depths, the credits or the dispatcher's pace could make the part pass without the jump. We also found that the specification says the lanes' oldest lines are gathered every four cycles, while the dispatcher moves the retire line once every eight. The bound of 60 cycles holds for either, and we did not change the specification.
+
+Swap probe in CI
+----------------
+
+``make check-swap-probe`` builds the probe wrapper with Verilator (``$(VERILATOR)`` in ``tools/tools.mk``) from the files of ``designs/fve_top.json``, the testbench and ``tb/probes/swap_probe.sv``, runs it with ``+test=swap`` and reads the log with ``scripts/swap_probe_check.py``. The check fails on a missing or empty log, a nonzero exit, a ``BENCH FAIL``, ``%Error``, ``%Fatal`` or failed assertion, a probe line that it cannot parse, a missing ``BENCH PASS``, no swap at all, or no swap with a vote of a full joint in the compare stage. Both targets are in ``checks-ci``.
+
+``make check-swap-probe-bad`` runs the same probe on ``swap_missed``, the ``swap`` run with a delay of 300 cycles before each release of the held poses ("Top-level bench cases", section "Runs"). The bench passes there and all three stages of the filter are empty at all eight swaps, so the check must fail with the lines of ``tests/cases/swap_probe/swap_missed.expected``. Results on the frozen RTL:
+
+=========================  =================================================================  ====================
+Target                     Output                                                             Result
+=========================  =================================================================  ====================
+``check-swap-probe``       8 swaps, votes of full joint 0 in the compare stage at clk         pass
+                           cycles 8938 (engine 3) and 10775 (engine 1)
+``check-swap-probe-bad``   ``bench: passed``, 8 swaps, ``FAIL no vote of a full joint in      failed as expected
+                           the compare stage at any of 8 swaps``
+=========================  =================================================================  ====================
+
+The probe took 53 s to build on 4 threads (``PROBE_THREADS``) and each run about 2 s. By hand we also fed the reader a missing log, an empty log, a log with an altered probe line, a log with an ``%Error`` line and an exit status of 134, and it failed on each. ``make ci`` was not run as a whole with the new targets, so their cost in CI's time is not measured.
+
 What is left
 ------------
 
-Only top 2 is closed. Every other survivor still counts in the check, and none of them is closed by the reasoning below, which was done by reading the RTL.
+Top 2 is closed by its proof and engine 20 by the ``protocol`` run. Every other survivor still counts in the check, and none of them is closed by the reasoning below, which was done by reading the RTL.
 
 - Engine 99, 28 and top 92 (lost resets of a crossbar request's valid bit). The checker refutes engine 99 at a window bank's chip enable during a reset. We expect that read to stay invisible at the ports, since ``read_issued`` is reset in the same cycle, but a proof needs models of the twelve banks in place of the black boxes.
 - Engine 92 and top 15 (a bank's output register loaded in every cycle). The consumers take ``bank_q`` only in the cycle after a read, which loads it again. The checker found no relation within its budget for top 15, and engine 92 was stopped.
 - Engine 98 and top 101 (lost resets of ``ring[4].walking`` and ``age_q[2]``). Each takes a reset register's value in the second cycle of a reset of 32 cycles or more, and ``age_q[2]`` only reaches the ``older`` tree as its first argument, which an entry without its valid bit never passes. Both proofs were undecided.
 - Engine 5 (``marker_take`` without ``input_valid``). The marker is requested only after the lanes have been idle for a cycle, so no vote is in that register. Its proof was undecided.
-- Engine 20 (bit 4 of a lane's oldest-line distance held at 0). This mutant is not equal to the RTL: it delays window writes when one lane alone holds a line 16 or more lines ahead. Only a test that checks the cycle of a window write or a broadcast credit can catch it, and we did not write one.
-- The ``swap`` run reaches the compare stage at a swap only with the present timing. It passes, so a change of timing that makes it miss the case would not show. The probe has to be rerun after any RTL change.
+- The ``swap`` run reaches the compare stage at a swap only with the present timing. A change of timing that makes it miss the case now fails ``make check-swap-probe`` in CI, and the delays must then be found again with the probe.
