@@ -28,13 +28,27 @@ ROUTE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl repair.tcl rou
 ECO_SCRIPTS       := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl repair.tcl eco.tcl finish.tcl)
 VIEW_SCRIPTS      := $(addprefix $(FLOW_DIR)/,kit.tcl views.tcl)
 
+# MACRO VIEWS
+# The kit's SRAM views do not mark their cells as macros, so the router's timer counts the SRAM
+# clock pins as registers, and the port budgets' reference pin can land on an SRAM, which the
+# sign-off command's timer leaves out (the engine's broadcast inputs read 6 ps better for it).
+# The levels read copies that carry is_macro_cell.
+MACRO_VIEW_DIR := $(BUILD_DIR)/macros
+MACRO_VIEWS    := $(MACRO_VIEW_DIR)/fakeram_256x128.lib $(MACRO_VIEW_DIR)/fakeram_256x64.lib
+
+$(MACRO_VIEW_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed 's/^\(\s*cell(\s*$*\s*)\s*{\)\s*$$/\1\n    is_macro_cell : true ;/' $< > $@.new
+	@test "$$(grep -c 'is_macro_cell' $@.new)" = 1 || { echo "no cell $* in $<"; exit 1; }
+	@mv $@.new $@
+
 # Every stage gets the level's settings and these paths in its environment.
 fve_engine_paths = NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) PNR_SETTINGS=$(PNR_ENGINE_SETTINGS)
 fve_top_paths    = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) PNR_SETTINGS=$(PNR_TOP_SETTINGS) ENGINE_LEF=$(ENGINE_LEF) \
 	ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
 	ENGINE_LATENCY_FILE=$(ENGINE_DIR)/fve_engine_SS.latency GDS_BLOCKS=$(ENGINE_GDS)
 
-level_env = export PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) \
+level_env = export PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) MACRO_VIEW_DIR=$(MACRO_VIEW_DIR) \
 	LEVEL_DIR=$(BUILD_DIR)/$(1) REPORT_DIR=$(BUILD_DIR)/$(1)/reports $($(1)_paths) && \
 	set -a && . $(FLOW_DIR)/$(1).env && set +a && export LEVEL=$(1)
 
@@ -56,7 +70,7 @@ endef
 FORCE:
 
 # ENGINE FLOORPLAN
-$(ENGINE_DIR)/floorplan.inputs: $(ENGINE_NETLIST) $(FLOW_DIR)/fve_engine.env $(FLOW_DIR)/pdn_engine.tcl $(FLOORPLAN_SCRIPTS) FORCE
+$(ENGINE_DIR)/floorplan.inputs: $(ENGINE_NETLIST) $(MACRO_VIEWS) $(FLOW_DIR)/fve_engine.env $(FLOW_DIR)/pdn_engine.tcl $(FLOORPLAN_SCRIPTS) FORCE
 	$(stamp)
 
 $(ENGINE_DIR)/floorplan.odb $(ENGINE_DIR)/floorplan.def $(ENGINE_DIR)/fve_engine_floorplan.lef &: $(ENGINE_DIR)/floorplan.inputs
@@ -68,7 +82,7 @@ $(ENGINE_DIR)/floorplan.odb $(ENGINE_DIR)/floorplan.def $(ENGINE_DIR)/fve_engine
 floorplan-engine: $(ENGINE_DIR)/floorplan.odb
 
 # ENGINE PLACEMENT
-$(ENGINE_DIR)/place.inputs: $(ENGINE_DIR)/floorplan.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(PLACE_SCRIPTS) FORCE
+$(ENGINE_DIR)/place.inputs: $(ENGINE_DIR)/floorplan.odb $(ENGINE_SDC) $(MACRO_VIEWS) $(FLOW_DIR)/fve_engine.env $(PLACE_SCRIPTS) FORCE
 	$(stamp)
 
 $(ENGINE_DIR)/place.odb $(ENGINE_DIR)/place.def &: $(ENGINE_DIR)/place.inputs
@@ -79,7 +93,7 @@ $(ENGINE_DIR)/place.odb $(ENGINE_DIR)/place.def &: $(ENGINE_DIR)/place.inputs
 place-engine: $(ENGINE_DIR)/place.odb
 
 # ENGINE CLOCK TREE
-$(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/place.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(CTS_SCRIPTS) $(PNR_ENGINE_SETTINGS) FORCE
+$(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/place.odb $(ENGINE_SDC) $(MACRO_VIEWS) $(FLOW_DIR)/fve_engine.env $(CTS_SCRIPTS) $(PNR_ENGINE_SETTINGS) FORCE
 	$(stamp)
 
 $(ENGINE_DIR)/cts.odb $(ENGINE_DIR)/cts.def &: $(ENGINE_DIR)/cts.inputs
@@ -90,13 +104,13 @@ cts-engine: $(ENGINE_DIR)/cts.odb
 # ENGINE ROUTING
 # Routing ends with the detailed route; the ECO stage repairs that database on its extracted
 # parasitics, routes the changes and writes the final database.
-$(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/cts.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(ROUTE_SCRIPTS) $(PNR_ENGINE_SETTINGS) FORCE
+$(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/cts.odb $(ENGINE_SDC) $(MACRO_VIEWS) $(FLOW_DIR)/fve_engine.env $(ROUTE_SCRIPTS) $(PNR_ENGINE_SETTINGS) FORCE
 	$(stamp)
 
 $(ENGINE_DIR)/5_3_detail_route.odb: $(ENGINE_DIR)/route.inputs
 	$(call step,fve_engine,5_route,$(PNR) $(FLOW_DIR)/route.tcl)
 
-$(ENGINE_DIR)/eco.inputs: $(ENGINE_DIR)/5_3_detail_route.odb $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env $(ECO_SCRIPTS) $(PNR_ENGINE_SETTINGS) FORCE
+$(ENGINE_DIR)/eco.inputs: $(ENGINE_DIR)/5_3_detail_route.odb $(ENGINE_SDC) $(MACRO_VIEWS) $(FLOW_DIR)/fve_engine.env $(ECO_SCRIPTS) $(PNR_ENGINE_SETTINGS) FORCE
 	$(stamp)
 
 $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef $(ENGINE_DIR)/final.v &: $(ENGINE_DIR)/eco.inputs
@@ -106,7 +120,7 @@ route-engine: $(ENGINE_DIR)/final.odb
 
 # ENGINE VIEWS
 # Each corner's Liberty is written in a session of its own.
-$(ENGINE_DIR)/views.inputs: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef $(ENGINE_SDC) $(FLOW_DIR)/fve_engine.env \
+$(ENGINE_DIR)/views.inputs: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef $(ENGINE_SDC) $(MACRO_VIEWS) $(FLOW_DIR)/fve_engine.env \
 		$(VIEW_SCRIPTS) FORCE
 	$(stamp)
 
@@ -127,7 +141,7 @@ $(ENGINE_GDS): $(ENGINE_DIR)/gds.inputs
 gds-engine: $(ENGINE_GDS)
 
 # TOP FLOORPLAN
-$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(FLOW_DIR)/fve_top.env $(FLOW_DIR)/pdn_top.tcl $(FLOORPLAN_SCRIPTS) FORCE
+$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(MACRO_VIEWS) $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(FLOW_DIR)/fve_top.env $(FLOW_DIR)/pdn_top.tcl $(FLOORPLAN_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.inputs
@@ -139,7 +153,7 @@ $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.inputs
 floorplan-top: $(TOP_DIR)/floorplan.odb
 
 # TOP PLACEMENT
-$(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(FLOW_DIR)/fve_top.env $(PLACE_SCRIPTS) FORCE
+$(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(MACRO_VIEWS) $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(FLOW_DIR)/fve_top.env $(PLACE_SCRIPTS) FORCE
 	$(stamp)
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.inputs
@@ -150,7 +164,7 @@ $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.inputs
 place-top: $(TOP_DIR)/place.odb
 
 # TOP CLOCK TREE
-$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(TOP_SDC) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env $(CTS_SCRIPTS) \
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(TOP_SDC) $(MACRO_VIEWS) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env $(CTS_SCRIPTS) \
 		$(HTREE_SCRIPTS) $(PNR_TOP_SETTINGS) FORCE
 	$(stamp)
 
@@ -160,7 +174,7 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.inputs
 cts-top: $(TOP_DIR)/cts.odb
 
 # TOP ROUTING
-$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(TOP_SDC) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env $(ROUTE_SCRIPTS) \
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(TOP_SDC) $(MACRO_VIEWS) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env $(ROUTE_SCRIPTS) \
 		$(FLOW_DIR)/htree_taps.tcl $(FLOW_DIR)/htree_trim.tcl $(PNR_TOP_SETTINGS) FORCE
 	$(stamp)
 
