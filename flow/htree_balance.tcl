@@ -37,6 +37,28 @@ while {$target - $latency > $step / 2 && $pads < 20} {
 }
 puts [format "%d delay buffer(s) after the spine tap, top tree %.1f ps at SS" $pads $latency]
 
+# PAD SIZES
+# Whole buffers leave up to half a stage. Each pad in turn takes the size that brings the tree
+# nearest the engines' delay.
+for {set index 0} {$index < $pads && abs($target - $latency) > 1.0} {incr index} {
+  set inst [$block findInst htree_pad_$index]
+  set kept [$inst getMaster]
+  foreach cell $::env(HTREE_TUNING_BUFFERS) {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set trial [expr {[mean_clock_arrival clk slow] - [mid_arrival $spine_output slow]}]
+    if {abs($target - $trial) < abs($target - $latency) - 0.1} {
+      set latency $trial
+      set kept [$inst getMaster]
+    }
+  }
+  $inst swapMaster $kept
+}
+estimate_parasitics -placement
+set latency [expr {[mean_clock_arrival clk slow] - [mid_arrival $spine_output slow]}]
+puts [format "pads sized, top tree %.1f ps at SS: %s" $latency [join [lmap inst [lrange $htree_buffers end-[expr {$pads - 1}] end] {
+  format "%s %s" [$inst getName] [[$inst getMaster] getName]}] ", "]]
+
 # TAP SIZING
 size_taps -placement
 

@@ -111,3 +111,38 @@ proc trim_taps {} {
     format "%s %s" $name [[[$block findInst $name] getMaster] getName]}] ", "]]
   return $best
 }
+
+# The top tree's mean insertion delay at SS below the spine tap, in ps.
+proc top_tree_latency {} {
+  return [expr {[mean_clock_arrival clk slow] - [mid_arrival [get_pins htree_tap_spine/Y] slow]}]
+}
+
+# After routing, the flavours of the delay buffers below the spine tap bring the top tree's mean
+# insertion delay back to the engines' own on extracted parasitics: the routed tree came out
+# 6 ps faster than its estimate at the tree stage. Returns the delay reached.
+proc trim_level {target} {
+  set block [ord::get_db_block]
+  set pads [lsort [lmap inst [get_cells -quiet htree_pad_*] {get_full_name $inst}]]
+  set latency [top_tree_latency]
+  puts [format "top tree %.1f ps at SS before trimming, engines %.1f ps" $latency $target]
+  foreach name $pads {
+    unset_dont_touch [get_cells $name]
+    set inst [$block findInst $name]
+    set kept [$inst getMaster]
+    regsub {_ASAP7_75t_\w+$} [$kept getName] {} base
+    foreach flavour {R L SL} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+      set trial [top_tree_latency]
+      if {abs($target - $trial) < abs($target - $latency) - 0.1} {
+        set latency $trial
+        set kept [$inst getMaster]
+      }
+    }
+    $inst swapMaster $kept
+    set_dont_touch [get_cells $name]
+  }
+  set latency [top_tree_latency]
+  puts [format "top tree %.1f ps at SS after trimming: %s" $latency [join [lmap name $pads {
+    format "%s %s" $name [[[$block findInst $name] getMaster] getName]}] ", "]]
+  return $latency
+}

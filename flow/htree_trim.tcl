@@ -10,8 +10,18 @@ set level $::env(LEVEL_DIR)
 # H-TREE TRIM
 # This session extracts nothing, so the router's patches stay in the database that it writes.
 set spread [trim_taps]
+
+# LEVEL TRIM
+set channel [open $::env(ENGINE_LATENCY_FILE)]
+set target [string trim [read $channel]]
+close $channel
+set latency [trim_level $target]
+set spread [tap_spread ""]
+
 set report [open $::env(REPORT_DIR)/htree_trim.rpt w]
-puts $report [format "taps within %.1f ps after trimming\n\ntap                      SS ps     FF ps" $spread]
+puts $report [format "taps within %.1f ps after trimming" $spread]
+puts $report [format "top tree %.1f ps at SS below the spine tap, engines %.1f ps" $latency $target]
+puts $report "\ntap                      SS ps     FF ps"
 set slow [tap_arrivals slow]
 set fast [tap_arrivals fast]
 foreach name [dict keys $slow] {

@@ -22,7 +22,10 @@ read_spef $::env(LEVEL_DIR)/final.spef
 # TIMING VIEW
 write_timing_model -library_name ${name}_$corner $::env(LEVEL_DIR)/${name}_$corner.lib
 
-# The mean insertion delay at the registers, for the top's tree.
+# The mean insertion delay at the registers, for the top's tree. It is taken with clk driven by
+# the top's tap buffer, whose slew the engine sees there; an ideal edge read 3.3 ps less at SS.
+# The driver is set only now, since the view would count it into every arc.
+set_driving_cell -lib_cell $::env(LATENCY_DRIVER) -pin Y [get_ports clk]
 set latency [open $::env(LEVEL_DIR)/${name}_$corner.latency w]
 puts $latency [format %.1f [mean_clock_arrival clk]]
 close $latency

@@ -6,6 +6,7 @@ set insertion_limit 650.0             ;# ps, clk pin to any flop or SRAM
 set skew_limit 120.0                  ;# ps
 set tap_limit 15.0                    ;# ps, between the five H-tree taps
 set tap_count 5
+set level_limit 5.0                   ;# ps at SS, between the top's and the engines' mean arrivals
 
 set failures 0
 proc verdict {ok text} {
@@ -161,6 +162,16 @@ foreach corner {slow fast} {
     puts [format "  %-8s mean %8.1f ps, earliest %8.1f, latest %8.1f, %d sinks" $level \
       [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
       [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+  # LEVELS
+  # The clock reserve of the engine port budgets allows 5 ps between the levels' means at SS.
+  if {$corner eq "slow" && [dict exists $level_times top] && [dict exists $level_times engines]} {
+    set means [lmap level {top engines} {
+      set times [dict get $level_times $level]
+      expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+    }]
+    set gap [expr {abs([lindex $means 1] - [lindex $means 0])}]
+    verdict [expr {$gap <= $level_limit}] [format "levels' means at %s within %.1f ps (limit %.0f)" $corner $gap $level_limit]
   }
   set insertion [lindex $latest 0]
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
