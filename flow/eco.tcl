@@ -213,7 +213,8 @@ proc route_changes {cells_before nets_before} {
   }
   check_placement -verbose
 
-  set changed [changed_nets $cells_before $nets_before]
+  set changed [concat [changed_nets $cells_before $nets_before] $::violation_nets]
+  set ::violation_nets {}
   set destroyed [destroy_wires $changed]
   puts $::summary "  [llength $changed] nets changed, $destroyed of them with wires taken up"
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
@@ -232,6 +233,18 @@ proc route_changes {cells_before nets_before} {
     destroy_wires $stuck
   }
 }
+
+# NETS LEFT WITH VIOLATIONS
+# The detailed route's report names the nets of any violation that it left. Their wires are
+# taken up in the first round and routed again with the changes.
+set violation_nets {}
+foreach {- name} [regexp -all -inline {net:(\S+)} [exec cat $::env(REPORT_DIR)/route_drc.rpt]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ni $violation_nets} {
+    lappend violation_nets $net
+  }
+}
+puts $summary "\nrouter violations before the ECO on [llength $violation_nets] net(s): [lmap net $violation_nets {$net getName}]"
 
 # PARASITICS OF THE ROUTED DATABASE
 read_extraction $level/5_3_detail_route.spef

@@ -178,9 +178,16 @@ $(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(TOP_SDC) $(MACRO_VIEWS) $(ENGINE_V
 		$(FLOW_DIR)/htree_taps.tcl $(FLOW_DIR)/htree_trim.tcl $(PNR_TOP_SETTINGS) FORCE
 	$(stamp)
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(TOP_DIR)/final.v &: $(TOP_DIR)/route.inputs
+$(TOP_DIR)/5_3_detail_route.odb: $(TOP_DIR)/route.inputs
 	$(call step,fve_top,5_1_route,$(PNR) $(FLOW_DIR)/route.tcl)
-	$(call step,fve_top,5_2_htree_trim,$(PNR) $(FLOW_DIR)/htree_trim.tcl)
+
+$(TOP_DIR)/eco.inputs: $(TOP_DIR)/5_3_detail_route.odb $(TOP_SDC) $(MACRO_VIEWS) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env \
+		$(ECO_SCRIPTS) $(FLOW_DIR)/htree_taps.tcl $(FLOW_DIR)/htree_trim.tcl $(PNR_TOP_SETTINGS) FORCE
+	$(stamp)
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.inputs
+	$(call step,fve_top,5_4_eco,$(PNR) $(FLOW_DIR)/eco.tcl)
+	$(call step,fve_top,5_5_htree_trim,$(PNR) $(FLOW_DIR)/htree_trim.tcl)
 
 route-top: $(TOP_DIR)/final.odb
 

@@ -188,7 +188,7 @@ flow-gate-bad:
 		--check-setup tests/cases/flow_gate/unconstrained_check_setup.rpt --pending tests/cases/flow_gate/empty_pending
 
 .PHONY: gate-route-engine gate-route-top
-# $(call gate_route,LEVEL,SUMMARY,LOGS): the engine's final figures are those of its ECO stage.
+# $(call gate_route,LEVEL,SUMMARY,LOGS): each level's final figures are those of its ECO stage.
 gate_route = python3 scripts/flow_gate.py --level $(1) --stage route --report $(BUILD_DIR)/$(1)/reports/$(2) \
 	--check-setup $(BUILD_DIR)/$(1)/reports/route_check_setup.rpt --drc $(BUILD_DIR)/$(1)/reports/route_drc.rpt \
 	--logs $(wildcard $(addprefix $(BUILD_DIR)/$(1)/logs/,$(3)))
@@ -199,7 +199,7 @@ gate-route-engine: $(ENGINE_DIR)/final.odb
 # The top's APB slave reads neither the byte address bits nor penable (its
 # access starts at the setup phase); the sign-off configuration allows them.
 gate-route-top: $(TOP_DIR)/final.odb
-	$(call gate_route,fve_top,route_summary.rpt,*route*.log) --unread 'apb_paddr[0]' 'apb_paddr[1]' apb_penable
+	$(call gate_route,fve_top,eco_summary.rpt,*route*.log *eco*.log) --unread 'apb_paddr[0]' 'apb_paddr[1]' apb_penable
 
 # EXTRACTION AGAINST SIGN-OFF'S
 # Slack of the routed level on the flow's parasitics and on those of the last full sign-off run,
