@@ -167,12 +167,12 @@ def track_positions(block, layer_name, vertical):
     return grid.getGridX() if vertical else grid.getGridY()
 
 
-def add_pin(block, bterm, layer, edge, position, width=None):
+def add_pin(block, bterm, layer, edge, position, width=None, depth=None):
     for bpin in list(bterm.getBPins()):
         odb.dbBPin.destroy(bpin)
     x0, y0, x1, y1 = die_box(block)
     half = (width or layer.getWidth()) // 2
-    depth = dbu(block, 0.5)
+    depth = depth or dbu(block, 0.5)
     bpin = odb.dbBPin.create(bterm)
     if edge == 'N':
         box = (position - half, y1 - depth, position + half, y1)
@@ -209,12 +209,13 @@ def place_pins(block):
     vertical = clock_edge in VERTICAL_EDGES
     clock_layer = tech.findLayer(setting('CLOCK_PIN_LAYER', layers['vertical' if vertical else 'horizontal'].getName()))
     clock_width = dbu(block, float(setting('CLOCK_PIN_WIDTH', '0'))) or None
+    clock_depth = dbu(block, float(setting('CLOCK_PIN_DEPTH', '0'))) or None
     clearance = dbu(block, float(setting('CLOCK_PIN_CLEARANCE', '0')))
     tracks = track_positions(block, clock_layer.getName(), vertical)
     middle = (x0 + x1) // 2 if vertical else (y0 + y1) // 2
     clock_track = min(range(len(tracks)), key=lambda i: abs(tracks[i] - middle))
     clock_position = tracks[clock_track]
-    add_pin(block, clock, clock_layer, clock_edge, clock_position, clock_width)
+    add_pin(block, clock, clock_layer, clock_edge, clock_position, clock_width, clock_depth)
     placed.add('clk')
     print(f'clk on edge {clock_edge} at {microns(block, clock_position):.3f} on {clock_layer.getName()}')
 
