@@ -123,8 +123,8 @@ The implementation moved the H-tree root 6.9 um east of the centre, against the 
    * - H2
      - The spine branch matches an engine branch in length and repeaters but not in layers or junction load. East minus west tap arrival is -3.9 ps at SS and +3.5 ps at FF, so no flavour swap brings the taps closer than about 3.7 ps at both corners. Tap sizing at placement estimates the tree's wires with M5's resistance.
      - medium
-     - Partly fixed: the junctions and the spine tap are sized again on global-route parasitics (14.8 to 7.1 ps there), and every tree net now keeps to M6 and M7. A second load on the spine junction was not added, since it would be a cell without a function. The taps still track unevenly: after routing the east taps are 8.4 ps ahead of the west at SS and level at FF, because only the west half carries the 28 um of M7 around the keep-out. The 15 ps target is met at both corners.
-     - flat clock check, run flow-4
+     - Fixed against the 15 ps target: the junctions and the spine tap are sized on global-route parasitics, every tree net keeps to M6 and M7, and the branch buffers' flavours are trimmed on the routed parasitics. The taps are within 2.3 ps at SS and 5.0 ps at FF. The spine junction still drives one tap where a bar junction drives two, since a second load there would be a cell without a function, and the west half alone carries the detour around the keep-out, so the taps do not move exactly together between the corners (8.6 ps at SS and 2.0 ps at FF in flow-4).
+     - flat clock check, runs flow-4 and flow-5
    * - H3
      - The flat clock check times ``clk`` from an ideal edge, while the constraints and the sign-off command put a BUFx4 driver on it: every tap is about 9 ps later at SS, and the insertion about 558 ps instead of 549 ps.
      - low
@@ -133,8 +133,8 @@ The implementation moved the H-tree root 6.9 um east of the centre, against the 
    * - H4
      - The derivation of the 55 ps reserve needs a shared trunk of at least 100 ps, but the root arrival is in no report (about 128 ps at SS, an estimate), and the top tree's residual latency mismatch to the engines (up to about 9 ps, measured only at SS) is not counted: at the insertion limit the clock alone would take 76 ps against 70.
      - low
-     - Partly fixed: the flat clock check reports the root (150.5 ps at SS, 82.9 ps at FF) and each level's mean (top 528.4 and engines 542.9 ps at SS, 318.7 and 328.0 ps at FF), and the specification's derivation counts them. For this layout the clock takes 66.1 ps of the 70 ps reserve at SS. At the 650 ps insertion limit it would take 79.5 ps, so the reserve holds for the built tree only, and the engine port budgets were not changed.
-     - flat clock check and flat timing, run flow-4
+     - Fixed: the flat clock check reports the root and each level's mean, and fails where the levels' means at SS differ by more than 5 ps. In flow-4 the top's registers were 14.5 ps early, because the engine's delay was taken at an ideal edge, the pads stopped half a stage short and the routed tree came out faster than its estimate. The engine's delay is now taken with the tap buffer driving ``clk`` and the pads are trimmed after routing: the means differ by 0.6 ps in flow-5 (root 151.5 ps at SS). The specification's derivation counts derates of 50 ps, taps of 15 ps and levels of 5 ps at the 650 ps limit, within the 70 ps reserve, so the engine port budgets stand.
+     - flat clock check, runs release-1 (fails) and flow-5 (passes); ``runs/clock_levels.rst``
    * - H5
      - The routed root net has 23.78 um on M4 and 5.54 um on M5 at the default width, under the bank row, and the rule's 0.064 um spacing is below the layers' own minimum for wide wires.
      - low

@@ -192,7 +192,7 @@ Every engine port is registered next to its pins, and each budget counts from th
 
 The broadcast and leaf paths leave the clock tree that the two levels share at the root. Of the 650 ps insertion budget, up to about 520 ps on each side is not shared, so the 5% early and late derates can cost 0.05 x 520 x 2 = 52 ps; we reserve 55 ps. The five H-tree taps may differ by 15 ps, so 70 ps of each 714 ps boundary path belongs to the clock alone. With the 21 ps setup uncertainty counted once, 623 ps is left for data across both levels.
 
-The flat clock check measures the terms (run flow-4, SS). The root arrives at 150.5 ps and the latest sink at 580.9 ps, so 430 ps on each side is not shared and the derates cost 0.05 x 430 x 2 = 43 ps. The taps differ by 8.6 ps. The top's registers are clocked 14.5 ps before the engines' on average (528.4 against 542.9 ps), which a path from an engine into the top loses. Together that is 66.1 ps, within the 70 ps. At the 650 ps insertion limit the unshared part would be 500 ps and the same terms would take 50 + 15 + 14.5 = 79.5 ps, so the reserve holds for the built tree but not for every tree within the limits. We keep the budgets and check the reserve again against each layout's measured arrivals.
+The top's tree is padded below the spine tap to the engines' own mean insertion delay, taken with ``clk`` driven by the tap buffer, and trimmed on the routed parasitics, so the two levels' registers are clocked alike on average. The flat clock check fails where their means at SS differ by more than 5 ps. At the 650 ps insertion limit the unshared part would be 500 ps, and the derates (50 ps), the tap spread (15 ps) and the levels' difference (5 ps) take at most the 70 ps, so the reserve holds for every tree that passes the flat clock check. Run flow-5 measures the terms at SS: the root arrives at 151.5 ps and the latest sink at 576.6 ps, so the derates cost 0.05 x 425 x 2 = 42.5 ps, the taps differ by 2.3 ps and the levels' means by 0.6 ps, 45.4 ps in all.
 
 =====================  ==========  ==========  ================================================================
 Ports                  Max         Min         Split

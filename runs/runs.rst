@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. WNS, TNS and hold are setup WNS, setup TNS and hold WNS in ps, at SS unless marked, with 5% OCV and the 21 ps and 8 ps uncertainties; before the clock tree the clocks are ideal. Overflow is global-route overflow beyond the capacity held back. DRC is the router's count of violations left after detailed routing, or the sign-off command's DRC count where it ran; the router left none in any routed run but the first try of flow-4. Cell area is the standard cells' area without SRAMs and engines.
+One row for each run that decided something. WNS, TNS and hold are setup WNS, setup TNS and hold WNS in ps, at SS unless marked, with 5% OCV and the 21 ps and 8 ps uncertainties; before the clock tree the clocks are ideal. Overflow is global-route overflow beyond the capacity held back. DRC is the router's count of violations left after detailed routing, or the sign-off command's DRC count where it ran; the router left none in any routed run but flow-4a, flow-5a and flow-5b. Cell area is the standard cells' area without SRAMs and engines.
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +380,50 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0 (router and sign-off)
      - engine 15,688; top 10,093
      - ``signoff_release.rst``
+   * - flow-5a
+     - both
+     - detailed routing
+     - e75b088
+     - engine +4.47 SS, +132.28 FF; top -0.13 SS, +172.83 FF routed
+     - top -0.13
+     - engine +36.67 SS, +7.49 FF; top +31.52 SS, +2.29 FF
+     - n/a
+     - top 1 (router)
+     - engine 15,988; top 10,367
+     - ``clock_levels.rst``
+   * - so-engine-3
+     - engine
+     - sign-off run, slack only
+     - e75b088
+     - +4.11 SS (sign-off)
+     - 0
+     - +6.21 FF
+     - n/a
+     - n/a
+     - n/a
+     - ``clock_levels.rst``
+   * - flow-5b
+     - top
+     - detailed routing and ECO
+     - e75b088
+     - +10.98 SS, +174.65 FF routed
+     - 0
+     - +41.68 SS, +17.53 FF
+     - n/a
+     - 1 (router)
+     - 10,512
+     - ``clock_levels.rst``
+   * - flow-5
+     - both
+     - detailed routing, ECO, GDS
+     - e75b088
+     - engine +4.47 SS; top +5.70 SS, +166.70 FF routed
+     - 0
+     - engine +7.49 FF; top +42.76 SS, +17.64 FF
+     - n/a
+     - 0 (router)
+     - engine 15,988; top 10,482
+     - ``clock_levels.rst``
 
 Notes on the rows:
 
@@ -410,3 +454,7 @@ Notes on the rows:
 - extraction-1 is ``make compare-extraction-fve_engine`` (flow-2's engine against so-engine-2's parasitics) and ``make compare-extraction-fve_top COMPARE_RUN=fve_top.quick`` (flow-4's top against so-top-6's), the flow's own timer on both sets of parasitics, over the 500 worst ends of each check. The engine's worst setup reads +8.46 ps on the flow's parasitics and +6.08 ps on sign-off's, and the worst difference at one end is -4.44 ps for setup and -2.44 ps for hold. The top's hold at FF reads +11.46 and +4.11 ps, with -11.45 ps at the worst end; its setup reads better on sign-off's parasitics (+23.53 against +15.64 ps), with -11.36 ps at the worst end. The rest of the gap to the sign-off command's own figures (engine +0.33 ps at SS in so-engine-2) lies in the timers, not in the extraction.
 - handoff-2 is ``make handoff`` on flow-4's top and flow-2's engine in the build folder, in 2 minutes 26 seconds on 4 threads: taps within 8.6 ps at SS and 1.9 ps at FF, flat insertion 569.7 and 353.3 ps, flat hold +36.67 and +11.46 ps, hold buffers 0.62% of the top's cell area.
 - release-1 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 48160b4, in 2 hours 35 minutes, followed by ``make handoff``. Both levels gave SIGNOFF PASS with an empty ``signoff/pending``, and the flat clock check, flat timing and the target scripts passed. The engine's databases equal flow-2's and the top's flow-4's. The run wrote ``signoff.csv``.
+- flow-5a is the whole flow of commit e1925b2 on 8 threads: the SRAM views marked as macros, so that the flow's port references are sign-off's, and the top's tree matched to the engines' mean insertion delay. The engine's ECO ends at +4.47 ps of setup at SS and +7.49 ps of hold at FF, with its worst ends on port paths. The top was synthesized again on the engine's new views (57,196 cells) and left one router violation at the ``clk`` pin; the flat clock check gave the levels' means within 0.8 ps.
+- so-engine-3 is ``signoff run signoff/fve_engine.toml --only slack -j 4`` with its own folder on flow-5a's engine (the same as flow-5's), in 535 s: +4.11 ps of setup at SS and +6.21 ps of hold at FF, both on port paths.
+- flow-5b finished flow-5a's routed top with the ECO stage: timing met with margin, but the violation at ``clk`` stayed.
+- flow-5 is ``make flow-all`` at commit ef7c224 on 8 threads in 15 minutes, with ``clk`` drawn 2 um deep and the ECO routing the violating nets again. The engine equals flow-5a's. The top's flat clock check gives taps within 2.3 ps at SS and 5.0 ps at FF, insertion 576.6 and 359.1 ps, skew 54.6 and 49.8 ps, the root at 151.5 and 83.1 ps and the levels' means 0.6 ps apart at SS; the H-tree layer check passes on all 10 nets.
