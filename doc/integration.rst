@@ -1,7 +1,7 @@
 Brenta-FVE integration notes
 ============================
 
-`fve_top` is one hard block of 586.44 x 586.44 um in ASAP7, clocked at 714 ps, with four copies of the hardened `fve_engine` (258.12 um square) in its corners and the top logic and eight vote banks in the cross-shaped spine between them. These notes give what the SoC needs to place, clock, supply and test it. Ports and registers are in the interface note, and behaviour in the specification. Figures name the run that made them (the run table in ``runs/runs.rst``). Runs flow-2 (engine) and flow-4 (top) are the layouts in use, and handoff-2 is ``make handoff`` on them. Figures that rest on the SRAMs' typical-only models are marked as estimates. The release run will replace the figures of these runs.
+`fve_top` is one hard block of 586.44 x 586.44 um in ASAP7, clocked at 714 ps, with four copies of the hardened `fve_engine` (258.12 um square) in its corners and the top logic and eight vote banks in the cross-shaped spine between them. These notes give what the SoC needs to place, clock, supply and test it. Ports and registers are in the interface note, and behaviour in the specification. Figures name the run that made them (the run table in ``runs/runs.rst``). The layouts in use are those of run flow-5, whose engine is flow-5a's, and handoff-3 is ``make handoff`` on them. Figures that rest on the SRAMs' typical-only models are marked as estimates. The release run, ``make signoff`` from a clean checkout, will replace the figures of these runs.
 
 Hand-off files
 --------------
@@ -39,7 +39,7 @@ north  ``pclk``, ``presetn``, ``apb_*``                                         
 south  ``clk`` (at the midpoint), ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in/out``   M5; ``clk`` M7
 =====  ==================================================================================  =====
 
-Each group is centred on its arm, with pins on every fourth track. ``clk`` is 0.16 um wide, the H-tree's wire width, and the south edge's other pins keep 1 um clear of it. The abstract gives each pin as its shape on the die edge and obstructs every occupied layer over the whole outline, except the keep-out below. It adds ``VDD`` and ``VSS`` as pins of their M9 straps (54 straps each), which the database itself lacks because the bumps land on those straps.
+Each group is centred on its arm, with pins on every fourth track. ``clk`` is a 0.16 x 2 um shape on M7, as wide as the H-tree's wire, and the south edge's other pins keep 1 um clear of it. It is drawn 2 um deep because the router reached a 0.5 um pin from M6 through a tapered joint (flow-5a). The abstract gives each pin as its shape on the die edge and obstructs every occupied layer over the whole outline, except the keep-out below. It adds ``VDD`` and ``VSS`` as pins of their M9 straps (54 straps each), which the database itself lacks because the bumps land on those straps.
 
 The engine's pins are on its north edge (broadcast, load, ``rst_n`` and ``clk`` at the midpoint, M5) and its east edge (leaf, status, scan and ``test_mode``, M4). Its copies are drawn R0, MY, MX and R180, so every copy's pins face the centre.
 
@@ -53,40 +53,49 @@ engine    M2 to M6           M5 and M6                 M1 to M6; M6 straps are i
 top       M2 to M7           M6 and M7 (H-tree)        M1 to M7 straps, M8 and M9 mesh
 ========  =================  ========================  ======================================
 
-The engines' abstracts obstruct M1 to M6, so the top crosses them on M7 alone. M8 and M9 carry only power (no signal wire on either in so-top-4). The SoC sees the whole top obstructed on every layer, but for the keep-out below.
+The engines' abstracts obstruct M1 to M6, so the top crosses them on M7 alone. M8 and M9 carry only power (the routed DEF of flow-5 has no signal wire on either). The SoC sees the whole top obstructed on every layer, but for the keep-out below.
 
 Clock
 -----
 
 ``clk`` is the only pin of the core clock. Our H-tree takes it from the pin to five taps, and below each tap the level builds its own tree. The Liberty views carry the propagated tree in their arcs, so the SoC balances its clock to the ``clk`` pin and takes the latency from the view.
 
-==============================================  ========  ========  ========  =========
-From ``clk`` (handoff-2)                        SS        TT        FF        Limit
-==============================================  ========  ========  ========  =========
-mean arrival at the top's own registers (view)  507.6 ps  379.6 ps  308.7 ps
-H-tree root (``htree_root/Y``)                  149.0 ps            82.1 ps
-five taps (``htree_tap_*/Y``)                   243.8 to            144.8 to
-                                                252.4 ps            146.8 ps
-tap spread                                      8.6 ps              1.9 ps    15 ps
-insertion delay, flat                           569.7 ps            353.3 ps  650 ps
-skew, flat                                      58.0 ps             45.0 ps   120 ps
-==============================================  ========  ========  ========  =========
+===============================================  ===========  ========  ===========  ======
+From ``clk`` (handoff-3)                         SS           TT        FF           Limit
+===============================================  ===========  ========  ===========  ======
+mean arrival at the top's own registers (view)   517.5 ps     386.9 ps  314.4 ps
+H-tree root (``htree_root/Y``)                   150.0 ps               82.3 ps
+five taps (``htree_tap_*/Y``)                    244.7 to               141.6 to
+                                                 247.2 ps               146.7 ps
+tap spread                                       2.5 ps                 5.0 ps       15 ps
+mean arrival at the top's registers, flat        530.9 ps               320.4 ps
+mean arrival at each engine's registers, flat    530.6 to               318.6 to
+                                                 530.9 ps               323.7 ps
+insertion delay, flat                            566.9 ps               353.8 ps     650 ps
+skew, flat                                       53.4 ps                49.9 ps      120 ps
+===============================================  ===========  ========  ===========  ======
 
-Arrivals are midway between the early and late arrival with the SDC's derates, which equals the arrival without them, and ``clk`` is driven here from an ideal edge. The flat clock check drives it with the constraints' BUFx4 and takes the late arrival, so it reads about 11 ps more (580.9 ps at SS, flow-4). Each engine adds 316.9 ps of insertion delay from its ``clk`` pin at SS and 199.2 ps at FF, with 49.3 ps and 37.9 ps of skew (handoff-2). ``pclk`` has its own small tree from its pin.
+Arrivals are midway between the early and late arrival with the SDC's derates, which equals the arrival without them, and ``clk`` is driven here from an ideal edge. The flat clock check drives it with the constraints' BUFx4 and takes the late arrival, so it reads 9.7 ps more at SS and 5.3 ps more at FF (576.6 and 359.1 ps, flow-5). Each engine adds 321.0 ps of insertion delay from its ``clk`` pin at SS and 200.6 ps at FF, with 52.6 ps and 38.8 ps of skew (handoff-3). ``pclk`` has its own small tree from its pin.
+
+The top's own tree is built to the engine's mean insertion delay from its ``clk`` pin, so that the registers of both levels are clocked together on average. The engine's view stage takes that delay with ``clk`` driven by a ``BUFx12f``, the cell of the tap buffer (285.8 ps at SS, 216.0 ps at TT and 176.8 ps at FF, flow-5). The flat clock check fails where the two levels' means at SS lie more than 5 ps apart, and reads 540.3 ps for the top and 540.9 ps for the engines (flow-5). The FF means are not matched: the eastern engines are clocked 5 ps after the western ones there, as their taps are.
 
 Rebuilding the H-tree
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/htree.tcl`` builds the tree in the top's clock tree stage, before the top's own trees. It finds the engines, the spine's macros and the keep-out's obstruction by query and then:
 
-- puts the first buffer 3 um from the ``clk`` pin (drawn on M7 by the floorplan) and runs a trunk up the south arm to the bar, with a ``BUFx16f`` at most every 180 um;
+- puts the first buffer 3 um from the ``clk`` pin (drawn on M7, 2 um deep, by the floorplan) and runs a trunk up the south arm to the bar, with a ``BUFx16f`` at most every 180 um;
 - lays the bar midway between the south engines' top edges and the north engines' bottom edges, and passes each half's obstacles in one detour above or below. An obstacle is the keep-out's obstruction or a macro whose abstract obstructs M6 or M7; the vote banks obstruct only M1 to M4, so the bar runs over them;
-- places the root so that both halves are equally long, detours included: 14 um west of the die centre, with halves of 178.18 um and no repeater in them (flow-4);
+- places the root so that both halves are equally long, detours included: 14 um west of the die centre, with halves of 178.18 um and no repeater in them (flow-5);
 - ends each half at a junction level with its engines' clock pins, and puts a ``BUFx12f`` tap buffer 3 um outside each engine's pin;
 - builds the spine branch up the north arm as long as an engine branch, with as many repeaters, and moves every other ``clk`` sink to the spine tap;
 - gives every tree net but the spine tap's a rule of 0.16 um width and 0.072 um spacing on M6 and M7.
 
-The buffer cells, spacing and gaps are the ``HTREE_*`` settings in ``flow/fve_top.env``. The stage then pads the top's tree to the engines' mean insertion delay at SS, read from the engine's latency file, and sizes the junctions and the spine tap for equal tap arrivals. The routing stage holds the tree's nets to M6 and M7 (the router's per-net layer range, ``tools/top_settings.tcl``), sizes the junctions again on the global routes, and after routing the tap buffers are swapped between threshold voltages to bring the taps together. A change to the script or its settings reruns the top from its clock tree stage on ``make route-top gds-top``. ``make check-htree-top`` holds the routed tree to M6 and M7, its width and its rule, and ``make check-clock`` measures the taps, insertion and skew.
+The buffer cells, spacing and gaps are the ``HTREE_*`` settings in ``flow/fve_top.env``. The stage then adds ``BUFx12f`` delay buffers (``htree_pad_*``) below the spine tap until the top's own tree comes within half a buffer's delay of the engine's mean insertion delay at SS, read from the engine's latency file, and then sizes each pad to come nearer. It sizes the junctions and the spine tap for equal tap arrivals. In flow-5 five pads gave the top's tree 286.3 ps against the engine's 285.8 ps on the placement's estimate.
+
+The routing stage holds the tree's nets to M6 and M7 (the router's per-net layer range, ``tools/top_settings.tcl``) and sizes the junctions again on the global routes. The routing ends after the detailed route, and the top is finished by the same ECO stage as the engine. It repairs setup and hold on the extracted parasitics and routes again the nets that it changed and every net that the detailed route left with a violation. After the ECO the junctions, the taps and the pads are trimmed on the routed parasitics by swapping their threshold flavours, which share one footprint, so no wire moves. The junctions and taps are swapped to bring the taps together, and the pads to bring the top's tree nearest the engine's delay. In flow-5 the trim changed neither figure: the taps stayed within 5.0 ps and the top's tree at 283.7 ps against 285.8 ps.
+
+A change to the script or its settings reruns the top from its clock tree stage on ``make route-top gds-top``. ``make check-htree-top`` holds the routed tree to M6 and M7, its width and its rule, and ``make check-clock`` measures the taps, insertion, skew and the levels' means.
 
 Resets
 ------
@@ -111,7 +120,7 @@ APB
 Scan and test_mode
 ------------------
 
-There are 20 chains. ``scan_in`` and ``scan_out`` bits 4k to 4k+3 pass straight through to engine k's chains 0 to 3 (6,017 flops each, flow-2). Bits 16 to 18 are the top's ``clk`` chains (4,485 flops each) and bit 19 its ``pclk`` chain (84 flops, flow-4). ASAP7's scan flop has only an inverted output, so a chain may invert. The reset synchronizers are not in any chain.
+There are 20 chains. ``scan_in`` and ``scan_out`` bits 4k to 4k+3 pass straight through to engine k's chains 0 to 3 (6,017 flops each). Bits 16 to 18 are the top's ``clk`` chains (4,485 flops each) and bit 19 its ``pclk`` chain (84 flops). The counts are those of flow-5's stitching. ASAP7's scan flop has only an inverted output, so a chain may invert. The reset synchronizers are not in any chain.
 
 Shift needs ``scan_en`` and ``test_mode`` at 1. ``test_mode`` takes both reset synchronizers out of the path, so the reset pins reach the registers directly, and the tester must hold them still while it shifts. The engines' extra reset register is not bypassed. The shift mode's constraints run both clocks at 10 ns and give every port 4 ns. In functional mode ``scan_en`` and ``test_mode`` must be 0, and the scan ports carry nothing (budget 100 ps).
 
@@ -130,7 +139,7 @@ top grid, at the engines' supply         0.61%       0.50%       so-top-4
 engine's own grid                        0.80%       0.91%       so-engine-2
 =======================================  ==========  ==========  ============
 
-The limits are 2% for the top and 1% for the engine. The engine's share was read by us from so-top-4's node voltages at the four engine instances. The two levels were analysed apart, so an engine cell may see the sum of its level's share and the top grid's share, about 1.4% on either rail. These are estimates, because the SRAMs' power comes from typical-only models.
+The drop was analysed on the layouts of release-1 (flow-2's engine and flow-4's top) and not again on flow-5's, whose grids are drawn by the same scripts. The limits are 2% for the top and 1% for the engine. The engine's share was read by us from so-top-4's node voltages at the four engine instances. The two levels were analysed apart, so an engine cell may see the sum of its level's share and the top grid's share, about 1.4% on either rail. These are estimates, because the SRAMs' power comes from typical-only models.
 
 SRAM currents (estimates, at TT on the workload, 0.7 V): each ``fakeram_256x128`` draws 3.90 to 4.02 mW (about 5.7 mA, 20 an engine, so-engine-2) and each ``fakeram_256x64`` vote bank 3.90 mW (8 at the top, so-top-4). The whole top draws 760.2 mW on the workload, 4 x 172.2 mW of it in the engines (so-top-4).
 
@@ -147,7 +156,7 @@ A 24 x 24 um keep-out is centred 60 um west of the die centre, at (221.22, 281.2
 Engine port budgets
 -------------------
 
-Every engine port is registered next to its pins. The budgets are derived in the specification, section "Engine port budgets", and the table below is generated from the engine's SDC in both sign-off modes (``make port-budgets-doc``; ``make port-budgets-check`` fails when the table no longer follows the SDC). The hand-off writes the same table as ``fve_engine_port_budgets.csv``. Max is the external delay of an input before the engine's pin, or of an output after it, and the hold margin is the negated minimum delay, taken inside the engine. Both count from the engine's register nearest the mean ``clk`` arrival.
+Every engine port is registered next to its pins. The budgets are derived in the specification, section "Engine port budgets", and the table below is generated from the engine's SDC in both sign-off modes (``make port-budgets-doc``; ``make port-budgets-check`` fails when the table no longer follows the SDC). The hand-off writes the same table as ``fve_engine_port_budgets.csv``. Max is the external delay of an input before the engine's pin, or of an output after it, and the hold margin is the negated minimum delay, taken inside the engine. Both count from the engine's register nearest the mean ``clk`` arrival. The mean and the register are taken over registers alone, without the SRAMs' clock pins, in the flow as in the sign-off command, because the flow reads the SRAM views marked as macros (flow-5a).
 
 .. BEGIN PORT BUDGETS (generated by scripts/port_budgets.py from constraints/fve_engine.func.sdc, constraints/fve_engine.shift.sdc; do not edit by hand)
 
@@ -177,24 +186,24 @@ Port                   Dir  Clock  Func max (ps)  Shift max (ps)  Hold margin (p
 Hold across the engine boundary
 -------------------------------
 
-Worst hold slack of each group of engine ports over the four copies, flat with both levels' netlists and the flow's extraction, in functional mode (handoff-2; shift mode gives the same figures):
+Worst hold slack of each group of engine ports over the four copies, flat with both levels' netlists and the flow's extraction, in functional mode (handoff-3; shift mode gives the same figures):
 
 =================================  =========  =========
 Path                               SS         FF
 =================================  =========  =========
-broadcast into an engine           191.87 ps  91.19 ps
-``bcast_credit`` out               150.29 ps  65.67 ps
-load into an engine                201.66 ps  96.75 ps
-``leaf_credit`` in                 223.17 ps  106.80 ps
-leaf record out                    68.41 ps   32.70 ps
-status out                         147.32 ps  68.98 ps
-scan in                            161.13 ps  92.05 ps
-scan out                           242.95 ps  130.96 ps
-reset in                           325.37 ps  155.37 ps
-whole design                       36.67 ps   11.46 ps
+broadcast into an engine           212.12 ps  104.19 ps
+``bcast_credit`` out               151.88 ps  68.12 ps
+load into an engine                222.42 ps  108.68 ps
+``leaf_credit`` in                 228.39 ps  107.62 ps
+leaf record out                    72.50 ps   31.19 ps
+status out                         153.01 ps  68.08 ps
+scan in                            206.63 ps  107.44 ps
+scan out                           242.77 ps  130.60 ps
+reset in                           290.40 ps  140.73 ps
+whole design                       36.67 ps   10.97 ps
 =================================  =========  =========
 
-The worst hold end at FF is inside the top's mean-shift lanes, and inside the engines it is 12.31 ps. Hold buffers are 6.04% of the engine's cell area and 0.62% of the top's.
+The worst hold end of the whole design lies inside the engines at both corners. At FF it is the write data of a leaf SRAM (10.97 ps), and the top's own worst end is 17.64 ps, at a scan input in the vote aggregation. Hold buffers are 6.02% of the engine's cell area and 1.96% of the top's (0.62% in flow-4). The top's ECO stage, new in flow-5, repairs hold on the extracted parasitics with a 15 ps margin: it added 150 um2 of cells and took the top's hold at FF from +8.78 to +17.64 ps.
 
 What was not checked
 --------------------
@@ -202,7 +211,7 @@ What was not checked
 - Nothing reads the top's abstract or timing views back: no flow or sign-off run uses them, and their pins have not been compared with the netlist.
 - The SRAMs have typical-only timing and power models, so every SRAM timing arc at SS and FF, and every power and drop figure, is an estimate.
 - The SRAMs have no layout in the kit, so both GDS files hold them as empty cells. The SoC must merge real SRAM layouts.
-- Flat drop across both levels was not analysed, and the bump plan of the SoC has not been checked against the top's M9 pins.
+- The drop and power figures were taken on release-1's layouts, not on flow-5's. Flat drop across both levels was not analysed, and the bump plan of the SoC has not been checked against the top's M9 pins.
 - The SDC sources the sign-off command's procedures, which pick each port reference register. A run without them needs those references replaced, for example by the clock alone.
 - No capture or at-speed test mode is constrained: the modes are functional and shift.
 - The monitor's connection into the keep-out has not been drawn or checked.
