@@ -94,3 +94,60 @@ mean arrival at the top's registers, SS  513.4 (view)     507.6 (view)
 =======================================  ===============  ===============
 
 The taps are further apart at SS because the west half of the bar now carries the detour around the keep-out alone (design review H2). The engines east of the root are clocked 8.5 ps before those west of it at SS, which the flat figures include.
+
+handoff-3
+---------
+
+``make handoff HANDOFF_SOURCE=/var/cache/brenta-fve/build NUM_THREADS=4`` on the build folder of flow-5 (flow-5a's engine and flow-5's top), with the scripts of commit 5757ac1 and the RTL of commit e75b088, in 2 minutes 17 seconds and at most 2.3 GB. A sign-off run and two equivalence proofs shared the machine. The stamps agreed with the files. They name the files by paths relative to the source's checkout (``build/fve_engine/final.odb``), and the comparison maps those paths onto ``HANDOFF_SOURCE``, so the source was read in place and no copy was needed. Every delivered database, DEF, netlist, SPEF, GDS and engine view still had the source's checksum after the run.
+
+The run wrote the same files as handoff-2: both levels' databases, DEF, GDS, netlists and SPEF, the engine's abstract and timing views, the top's abstract (54 M9 straps on each supply, the keep-out open on M1 to M7) and its timing views and latencies at SS, TT and FF, the engine's port budgets (16 ports, both modes), and the report from four flat sessions (18 to 20 s each). Logs are in ``build/handoff/logs``. Excerpt of ``fve_top_clock_hold.rpt``, SS, functional mode::
+
+    arrival htree_tap_engine0/Y        244.7
+    arrival htree_tap_engine1/Y        244.9
+    arrival htree_tap_spine/Y          247.2
+    arrival htree_root/Y               150.0
+    taps spread 2.5
+    sinks fve_top    count  13465 min   523.1 mean   530.9 max   566.9
+    sinks u_engine0  count  24088 min   513.6 mean   530.8 max   566.2
+    sinks u_engine1  count  24088 min   513.7 mean   530.9 max   566.3
+    flat from clk: insertion 566.9 skew 53.4
+    own u_engine0  from its clk pin (245.2 at u_engine0/clkbuf_0_clk/A): insertion 321.0 skew 52.6
+    hold flat wns 36.67
+    hold boundary leaf out 72.50 from u_engine3/u_leaf_tx.leaf_data[41]$_SDFF_PP0_/QN to u_leaf_merge.port_data[3][41]$_DFF_P_/D
+    setup flat wns 4.47
+
+FF, functional mode::
+
+    taps spread 5.0
+    sinks fve_top    count  13465 min   314.9 mean   320.4 max   353.8
+    sinks u_engine0  count  24088 min   303.9 mean   318.6 max   342.8
+    sinks u_engine1  count  24088 min   309.0 mean   323.7 max   347.8
+    flat from clk: insertion 353.8 skew 49.9
+    hold flat wns 10.97
+    hold fve_top 17.64 from u_vote_agg.update[3].u_update.best_key[11]$_DFFE_PP_/QN to u_vote_agg.update[0].u_update.w_key[9]$_DFFE_PP_/SI
+    hold u_engine0 10.97 from u_engine0/g_lane[2].u_lane.g_quarter[3].u_quarter.q[23]$_DFF_P_/QN to u_engine0/g_lane[2].u_lane.u_leaf_ram.u_ram/wd_in[119]
+    hold buffers are 6.02% of cell area, under the limit of 7%     (engine)
+    hold buffers are 1.96% of cell area, under the limit of 7%     (top)
+
+===================================================  =====================  =====================
+Figure (ps)                                          handoff-2              handoff-3
+===================================================  =====================  =====================
+tap spread, SS / FF                                  8.6 / 1.9              2.5 / 5.0
+root arrival, SS / FF                                149.0 / 82.1           150.0 / 82.3
+mean arrival at SS, top / u_engine0 / u_engine1      519.2 / 537.2 / 528.5  530.9 / 530.8 / 530.9
+insertion delay, flat, SS / FF                       569.7 / 353.3          566.9 / 353.8
+skew, flat, SS / FF                                  58.0 / 45.0            53.4 / 49.9
+engine's insertion from its clk pin, SS / FF         316.9 / 199.2          321.0 / 200.6
+setup WNS, flat, SS, functional                      +15.64                 +4.47
+hold WNS, flat, SS / FF                              +36.67 / +11.46        +36.67 / +10.97
+mean arrival at the top's registers, SS              507.6 (view)           517.5 (view)
+hold buffers, engine / top                           6.04% / 0.62%          6.02% / 1.96%
+===================================================  =====================  =====================
+
+The top's registers now sit at the engines' mean at SS, where handoff-2 had them 9 to 18 ps early, because the top's tree is padded to the engine's delay as the tap buffer drives it. The taps are closer at SS and further apart at FF. On the global routes the junctions were sized again to different cells (``BUFx6f`` in the west, ``BUFx12f`` in the east), which evens the two halves at SS. We take the FF spread to come from that, since a small buffer's delay and a wire's do not scale alike between the corners: at FF the eastern taps come 5 ps after the western ones (design review H2). The flat setup WNS, +4.47 ps inside every engine copy (from the crossbar into a lane's result register), equals the engine's own after its ECO in flow-5a. The top's hold buffers grew with its new ECO stage. The slack and hold figures equal the reports of ``make flat-timing`` in the source build, and shift mode gave the same hold as functional mode at both corners.
+
+Not checked:
+
+- The top's views were read back by no tool, and the top's abstract pins were not compared with its netlist.
+- The stamps tie the engine's database, SPEF, DEF, abstract and Liberty, the engine's GDS and the top's DEF together, but no stamp covers the top's database and SPEF or either level's netlist. For the two netlists and the two DEF files we compared the checksums with those that the router printed when it wrote them (the engine's ECO stage and the top's trim stage), and they agreed. The top's database and SPEF were not compared with anything.
+- No drop or power analysis was run on flow-5's layouts. Those figures in the integration notes are still release-1's.
