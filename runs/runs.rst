@@ -424,6 +424,17 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0 (router)
      - engine 15,988; top 10,482
      - ``clock_levels.rst``
+   * - handoff-3
+     - both, flat
+     - hand-off views and report
+     - e75b088
+     - +4.47 SS (functional)
+     - 0
+     - +36.67 SS, +10.97 FF
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff_report.rst``
 
 Notes on the rows:
 
@@ -458,3 +469,4 @@ Notes on the rows:
 - so-engine-3 is ``signoff run signoff/fve_engine.toml --only slack -j 4`` with its own folder on flow-5a's engine (the same as flow-5's), in 535 s: +4.11 ps of setup at SS and +6.21 ps of hold at FF, both on port paths.
 - flow-5b finished flow-5a's routed top with the ECO stage: timing met with margin, but the violation at ``clk`` stayed.
 - flow-5 is ``make flow-all`` at commit ef7c224 on 8 threads in 15 minutes, with ``clk`` drawn 2 um deep and the ECO routing the violating nets again. The engine equals flow-5a's. The top's flat clock check gives taps within 2.3 ps at SS and 5.0 ps at FF, insertion 576.6 and 359.1 ps, skew 54.6 and 49.8 ps, the root at 151.5 and 83.1 ps and the levels' means 0.6 ps apart at SS; the H-tree layer check passes on all 10 nets.
+- handoff-3 is ``make handoff`` on flow-5's build folder, read in place through ``HANDOFF_SOURCE``, in 2 minutes 17 seconds on 4 threads. The stamps agreed with the files. The taps are within 2.5 ps at SS and 5.0 ps at FF, flat insertion is 566.9 and 353.8 ps, skew 53.4 and 49.9 ps, and the top's registers and each engine's have mean arrivals between 530.6 and 530.9 ps at SS. Flat setup at SS is +4.47 ps inside the engines, flat hold +36.67 and +10.97 ps, and hold buffers take 6.02% of the engine's cell area and 1.96% of the top's.
