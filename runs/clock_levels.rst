@@ -75,5 +75,5 @@ The ECO's hold repair at the top cost setup: +15.47 ps before it and +5.70 ps af
 Not checked
 -----------
 
-- Neither the tree stage's pad sizing nor the trim after routing changed a cell in flow-5. The loop had already come within 5 ps above the target, and a size can only slow a pad; after routing the tree read 283.7 ps against the engines' 285.8 ps, within the 0.1 ps that a swap must gain to be kept nearer, and no flavour brought it closer. Both steps are exercised only by a layout that lands farther off.
+- Neither the tree stage's pad sizing nor the trim after routing changed a cell in flow-5. The loop had already come within 5 ps above the target, and a size can only slow a pad; after routing the tree read 283.7 ps against the engines' 285.8 ps, and no flavour of any pad brought it more than 0.1 ps closer, the gain that a swap needs to be kept. Both steps are exercised only by a layout that lands farther off.
 - The engine port paths' window was not widened, since the budgets come from the specification's derivation.
