@@ -6,6 +6,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get('PLATFORM_DIR', '/opt/orfs/flow/platforms/asap7'), 'lib', 'NLDM')
@@ -37,6 +38,7 @@ MUTANTS = {
     'engine-28': {
         'level': 'fve_engine',
         'change': 'rtl/fve_xbar.sv: the reset write of request_in[0][0].valid goes to slice 2',
+        'banks': [0, 6],
         'edits': [('rtl/fve_xbar.sv',
                    "request_in[slice][p].valid <= 1'b0;",
                    "request_in[(slice == 0 && p == 0) ? 2 : slice][p].valid <= 1'b0;")],
@@ -59,6 +61,7 @@ MUTANTS = {
     'engine-99': {
         'level': 'fve_engine',
         'change': 'rtl/fve_xbar.sv: no reset of request_in[0][7].valid',
+        'banks': [0, 6],
         'edits': [('rtl/fve_xbar.sv',
                    "request_in[slice][p].valid <= 1'b0;",
                    "if (!(slice == 0 && p == 7)) request_in[slice][p].valid <= 1'b0;")],
@@ -78,6 +81,15 @@ MUTANTS = {
                    'assign update_idle = !q_valid && !v_valid && !walking && !sram_ce',
                    "assign update_idle = !q_valid && 1'b1 && !walking && !sram_ce")],
     },
+    'bad-bank-address': {
+        'level': 'fve_engine',
+        'change': "rtl/fve_xbar.sv: bit 0 of bank 6's probe address inverted, which the read data shows "
+                  '(the bad input of the bank models, which must fail)',
+        'banks': [0, 6],
+        'edits': [('rtl/fve_xbar.sv',
+                   'bank_address[b] = winner_address[b];',
+                   "bank_address[b] = winner_address[b] ^ ((b == 6) ? 8'd1 : 8'd0);")],
+    },
     'top-15': {
         'level': 'fve_engine',
         'change': "rtl/fve_window.sv: 'bank_ce[bank] && !bank_we[bank]' stuck at 1 in g_bank[4].read_issued "
@@ -89,6 +101,7 @@ MUTANTS = {
     'top-92': {
         'level': 'fve_engine',
         'change': 'rtl/fve_xbar.sv: no reset of request_in[1][0].valid (u_engine3 at the top)',
+        'banks': [1, 2, 7, 8],
         'edits': [('rtl/fve_xbar.sv',
                    "request_in[slice][p].valid <= 1'b0;",
                    "if (!(slice == 1 && p == 0)) request_in[slice][p].valid <= 1'b0;")],
@@ -102,6 +115,33 @@ MUTANTS = {
                    "if (!(MUTATED && index == 2)) age_q[index] <= '0;")],
     },
 }
+
+# BANK MODELS
+# A lost reset of a crossbar request lets a probe read a bank once more in a
+# reset, and a macro compared at its pins shows that read. Where an entry
+# names banks, both copies build those banks from a model whose storage alone
+# is a black box, with write pins only, so the proof compares what the read
+# returns and not the read itself. The other macros stay black boxes.
+MODEL_FILES = ['tests/cases/proofs/fve_proof_array.sv', 'tests/cases/proofs/fve_proof_bank.sv']
+MODEL_BOX = 'fve_proof_array'
+
+
+def model_banks(name, text, banks):
+    if name == 'rtl/fve_window.sv':
+        chosen = ' || '.join(f'bank == {bank}' for bank in banks)
+        return apply_edit(text, 'fve_sram_256x128 u_bank (', f'fve_sram_256x128 #(.MODEL({chosen})) u_bank (', name)
+    if name != 'rtl/fve_sram_256x128.sv':
+        return text
+    text = apply_edit(text, 'module fve_sram_256x128 (',
+                      "module fve_sram_256x128 #(\n  parameter bit MODEL = 1'b0\n) (", name)
+    instance = re.search(r'^  fakeram_256x128 u_ram \(.*?^  \);\n', text, re.S | re.M)
+    if not instance:
+        sys.exit(f'error: {name}: no instance of the macro')
+    block = ''.join('  ' + line if line.strip() else line for line in instance.group(0).splitlines(True))
+    choice = ('  if (MODEL) begin : g_model\n' + block.replace('fakeram_256x128', 'fve_proof_bank')
+              + '  end else begin : g_macro\n' + block + '  end\n')
+    return text[:instance.start()] + choice + text[instance.end():]
+
 
 # LEVELS
 # Files in the order of the design descriptions; macros are black boxes.
@@ -159,12 +199,17 @@ def long_reset(text, where):
     return text[:header_end + 2] + '\n' + LONG_RESET + body
 
 
-def copy_design(level, edits, folder):
+def copy_design(level, edits, banks, folder):
     files = []
-    for name in LEVELS[level]['files']:
+    names = LEVELS[level]['files']
+    if banks:
+        names = MODEL_FILES + names
+    for name in names:
         text = read(os.path.join(ROOT, name))
         if name == LEVELS[level]['long_reset']:
             text = long_reset(text, name)
+        if banks:
+            text = model_banks(name, text, banks)
         for file, old, new in edits:
             if file == name:
                 text = apply_edit(text, old, new, name)
@@ -211,9 +256,14 @@ def job(top, golden, libs, args):
     ]
     if top == 'fve_engine':
         lines.append('constants: {scan_en: 0}')
+    # The stages relate the netlist to the mutant's RTL. Against the original
+    # they can use up their share of the search and be dropped, after which
+    # eqcheck starts again without them.
+    if golden == 'mutant' or not args.no_ladder:
+        lines.append("hints: ['stages']")
     lines += [
-        f"hints: ['stages']",
         f'budget_wall_s: {args.wall}',
+        f'budget_rss_gb: {args.memory}',
         f'threads: {args.threads}',
         f"report_json: '{golden}.json'",
         f"log_file: '{golden}.log'",
@@ -229,12 +279,13 @@ def prove(name, args):
     os.makedirs(folder)
     libs = libraries()
 
-    original_list = copy_design(level, [], os.path.join(folder, 'original_rtl'))
-    mutant_list = copy_design(level, mutant['edits'], os.path.join(folder, 'mutant_rtl'))
+    banks = mutant.get('banks', [])
+    original_list = copy_design(level, [], banks, os.path.join(folder, 'original_rtl'))
+    mutant_list = copy_design(level, mutant['edits'], banks, os.path.join(folder, 'mutant_rtl'))
 
     # Netlist of the mutant
     synth = [os.environ.get('SYNTH', 'gatesyn'), os.path.join(ROOT, 'tools', 'mutant_synth.tcl'),
-             level, mutant_list, folder, str(args.threads)]
+             level, mutant_list, folder, str(args.threads)] + ([MODEL_BOX] if banks else [])
     if run(synth, os.path.join(folder, 'synth.log')) != 0 or not os.path.exists(os.path.join(folder, 'synth.v')):
         return 'synthesis failed'
     os.makedirs(os.path.join(folder, 'net'))
@@ -252,6 +303,8 @@ def prove(name, args):
             command += ['--lib', lib]
         if LEVELS[level]['scan_out']:
             command += ['--remove-port', 'scan_out']
+        if banks:
+            command += ['--blackbox', MODEL_BOX]
         command += ['--findings', os.path.join(folder, golden, 'findings.txt'),
                     '-o', os.path.join(folder, golden, 'ref.v'), '-f', file_list]
         if run(command, os.path.join(folder, golden + '_ref.log')) != 0:
@@ -259,14 +312,17 @@ def prove(name, args):
 
     # The netlist against the mutant's RTL, then against the original's
     results = {}
+    seconds = {}
     for golden in ('mutant', 'original'):
         write(os.path.join(folder, golden + '.yaml'), job(level, golden, libs, args))
+        start = time.monotonic()
         code = run([os.environ.get('EQUIV', 'eqcheck'), '--config', golden + '.yaml'],
                    os.path.join(folder, golden + '.run.log'), cwd=folder)
+        seconds[golden] = round(time.monotonic() - start)
         results[golden] = code
         if code != 0:
             break
-    summary = {'mutant': name, 'change': mutant['change'], 'exit': results}
+    summary = {'mutant': name, 'change': mutant['change'], 'banks': banks, 'exit': results, 'seconds': seconds}
     write(os.path.join(folder, 'result.json'), json.dumps(summary, indent=1) + '\n')
     if results.get('mutant') != 0:
         return f'netlist against the mutant RTL: exit {results["mutant"]}'
@@ -281,13 +337,17 @@ def main():
     parser.add_argument('--build', default=os.path.join(ROOT, 'build', 'mutant_proofs'))
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--wall', type=int, default=3600)
+    parser.add_argument('--memory', type=int, default=9, help='memory budget of each proof, GB')
     parser.add_argument('--reset-cycles', type=int, default=40)
+    parser.add_argument('--no-ladder', action='store_true',
+                        help='no synthesis stages as hints in the step against the original')
     parser.add_argument('--list', action='store_true')
     args = parser.parse_args()
 
     if args.list:
         for name, mutant in MUTANTS.items():
-            print(f'{name:10} {mutant["level"]:16} {mutant["change"]}')
+            banks = ' '.join(str(bank) for bank in mutant.get('banks', []))
+            print(f'{name:10} {mutant["level"]:16} {mutant["change"]}' + (f' (modelled banks {banks})' if banks else ''))
         return
     names = args.names or [name for name in MUTANTS if not name.startswith('bad-')]
     unknown = [name for name in names if name not in MUTANTS]

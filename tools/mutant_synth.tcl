@@ -2,6 +2,7 @@ set top [lindex $argv 0]
 set file_list [lindex $argv 1]
 set out_dir [lindex $argv 2]
 set threads [lindex $argv 3]
+set boxes [lrange $argv 4 end]
 set_thread_count $threads
 
 # LIBRARIES
@@ -36,7 +37,11 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-read_rtl -top $top $files
+set box_options {}
+foreach box $boxes {
+  lappend box_options -blackbox $box
+}
+read_rtl -top $top {*}$box_options $files
 
 synthesize -stages $out_dir/stages
 write_netlist -flat $out_dir/synth.v
