@@ -106,28 +106,39 @@ Note that 92 and 15 differ from the reading in the earlier list: the term is hel
 Proofs
 ------
 
-By our reading of the RTL, no bench run can show these mutants at the ports, apart from engine 20, so we tried to prove each one equal to the RTL with the equivalence checker. ``tools/mutant_proof.py`` writes each mutant as text edits of a copy of the RTL, synthesizes the copy, and proves that netlist equal to the mutant's RTL and then to the original RTL, from a reset of 40 cycles with free registers (``tools/README.rst`` has the details). The engine is proved at its own ports, which covers its four copies at the top. Its copies hold ``rst_n`` low for at least 32 cycles, the minimum that the specification sets for the engine, because the lost resets show under a one-cycle reset, which the engine does not support. The vote update is proved at its own ports. SRAMs are black boxes compared at their pins.
+By our reading of the RTL, no bench run can show these mutants at the ports, apart from engine 20, so we tried to prove each one equal to the RTL with the equivalence checker. ``tools/mutant_proof.py`` writes each mutant as text edits of a copy of the RTL, synthesizes the copy, and proves that netlist equal to the mutant's RTL and then to the original RTL, from a reset of 40 cycles with free registers (``tools/README.rst`` has the details). The engine is proved at its own ports, which covers its four copies at the top. Its copies hold ``rst_n`` low for at least 32 cycles, the minimum that the specification sets for every reset (section "Resets"), because the lost resets show under a one-cycle reset, which the engine does not support. That is the only assumption beyond the reset at the start, and it is a rule of the specification. The vote update is proved at its own ports. Lane SRAMs and window banks are black boxes compared at their pins, except in the proofs of engine 28, engine 99 and top 92 below.
 
-=========  ====================================================================  ====================================
-Survivor   Result of the original RTL against the mutant's netlist               Folder under ``build/mutant_proofs``
-=========  ====================================================================  ====================================
-top 2      proved equal (exit 0), in 13 s                                        ``top-2``
-engine 99  not equal (exit 1), at a window bank's pins                           ``engine-99``
-engine 98  undecided (exit 2): no relation found within 1,603 s                  ``engine-98``
-top 15     undecided (exit 2): no relation found within 799 s                    ``top-15``
-top 101    undecided (exit 2): no relation found within 799 s                    ``top-101``
-engine 5   undecided (exit 2): no relation found within 721 s                    ``engine-5``
-engine 92  stopped after about a minute, to leave the memory to the top's check  ``engine-92``
-engine 28  not run
-top 92     not run
-engine 20  not tried, since it changes when window writes happen
-=========  ====================================================================  ====================================
+A first round gave the checker 721 to 1,603 s a proof. In a second round we gave every open survivor a wall budget of 2,400 to 3,600 s, 4 threads and a memory budget of 9 or 11 GB, two proofs at a time beside a layout run of 8 threads. The table gives the step against the original RTL. In every run the mutant's netlist was first proved equal to the mutant's own RTL (exit 0), in 19 to 45 s.
 
-In every run that got that far, the mutant's netlist was first proved equal to the mutant's own RTL (exit 0). Top 2 is closed by its proof: ``sram_ce`` is set in every cycle in which ``walking`` is, so the term is redundant, and the checker found that within the unit. The undecided ones need a relation between registers that differ in both designs until they are next loaded, such as a bank's output register that only a later read makes equal again, and the search did not find one.
+=========  ==========================================  ============================================================================  ====================================
+Survivor   First round                                 Second round                                                                  Folder under ``build/mutant_proofs``
+=========  ==========================================  ============================================================================  ====================================
+top 2      proved equal (exit 0), 13 s                 proved equal (exit 0), 11 s                                                   ``top-2``
+engine 98  undecided (exit 2) after 1,603 s            undecided (exit 2): no relation after 2,335 s of 3,600 s                      ``engine-98``
+top 101    undecided (exit 2) after 799 s              undecided (exit 2): no relation after 2,336 s of 3,600 s                      ``top-101``
+top 15     undecided (exit 2) after 799 s              undecided (exit 2): no relation after 2,345 s of 3,600 s                      ``top-15``
+engine 5   undecided (exit 2) after 721 s              no verdict: the run ended after 1,380 s of search                             ``engine-5``
+engine 99  not equal (exit 1) at bank 6's chip enable  bank models, 9 GB: out of memory after 1,868 s                                ``engine-99.memory9``
+engine 99                                              bank models, 11 GB: undecided (exit 2), no relation after 2,407 s of 3,600 s  ``engine-99``
+top 92     not run                                     bank models, 9 GB: out of memory after 539 s                                  ``top-92``
+engine 28  not run                                     bank models, 11 GB: no verdict, the run ended after 1,320 s                   ``engine-28``
+engine 92  stopped after about a minute                not run again                                                                 none
+engine 20  not tried                                   not tried, since it changes when window writes happen                         none
+=========  ==========================================  ============================================================================  ====================================
 
-Engine 99 is not equal at the pins of the window banks. The checker's difference is at the chip-enable pin of bank 6 with ``rst_n`` low: the valid bit that keeps its value in the first reset cycle lets a probe read the bank once more during the reset. The read data is not loaded into the bank's output register, since ``read_issued`` is reset in that cycle, so we expect nothing to reach the ports. The checker cannot show that with the banks as black boxes, and we did not prove it with memory models, so the survivor stays open. Engine 28 and top 92 lose the same reset in another slice and port, and were not run.
+No survivor besides top 2 was closed. Top 2 is closed by its proof: ``sram_ce`` is set in every cycle in which ``walking`` is, so the term is redundant, and the checker found that within the unit.
 
-The bad input ``bad-vote-update``, which leaves ``!v_valid`` out of ``update_idle``, was refuted, so the script was seen to fail.
+Engine 98, top 101 and top 15 ended the same way as in the first round, only later. The checker gives its search for a relation between the registers of the two designs about two thirds of the wall budget, and in all three the search ran out of its share without a relation. Each of them needs one that holds only in part of the cycles, such as ``ring[4].walking`` of lane 3 differing only in the second cycle of a reset, or bank 4's output register differing only until the next read loads it. The longer budget did not find one.
+
+Engine 99 was refuted in the first round at bank 6's pins, where the extra read during a reset shows as a chip enable, and engine 28 and top 92 lose the same reset in another port or slice. For this round the proof builds the banks of the request's slice from a model (``tests/cases/proofs``) whose storage is a black box with write pins only, and whose read register loads in every access and holds otherwise, as the testbench's model of the macro does. Engine 99 and 28 model banks 0 and 6, top 92 banks 1, 2, 7 and 8. With the model the checker found no difference for engine 99 in either run: the extra read changes no box pin, and what it returns only reaches the bank's read register. The proof then needs a relation in which that register differs until the next read and, by our reading, a bank select without reset differs for two cycles of the reset. The checker found none. The first run of engine 99 dropped the synthesis stages, which it had been given as hints, after about 500 s, and later ran out of its 9 GB. The second, without those hints and with 11 GB, used at most 9.5 GB and was undecided. Top 92 models four banks and ran out of 9 GB after 539 s. We did not run it again with more memory, because two proofs of 11 GB would have gone over the memory that we kept to.
+
+Engine 5 and engine 28 ran side by side. Both were stopped after 1,380 and 1,320 s of search, together with the script that ran them, to free the machine's memory for a sign-off run (3 GB of 47 GB were free at that time), so they have no verdict and no report. There was no time left to run them again.
+
+Engine 92 is the same mutant as top 15 on bank 11, and was not run again after top 15 stayed undecided at 3,600 s. It stays open as well.
+
+The bad input ``bad-vote-update``, which leaves ``!v_valid`` out of ``update_idle``, was refuted again (exit 1, in 5 and 7 s in two runs), and the script then exits 0, so it still fails where it must.
+
+The bad input of the bank models, ``bad-bank-address``, inverts bit 0 of bank 6's probe address, so that a read returns another word. It was not refuted. With 8 GB it ran out of memory after 555 s (``bad-bank-address.memory8``), and with 16 GB and a wall budget of 900 s the search used up its share at 690 s with neither a difference nor a relation (``bad-bank-address``), and the script reported it as failed. The proofs with bank models have therefore never been seen to find a difference, and a proof through them would first need that bad input refuted.
 
 Swap of the vote halves
 -----------------------
@@ -254,8 +265,10 @@ What is left
 
 Top 2 is closed by its proof and engine 20 by the ``protocol`` run. Every other survivor still counts in the check, and none of them is closed by the reasoning below, which was done by reading the RTL.
 
-- Engine 99, 28 and top 92 (lost resets of a crossbar request's valid bit). The checker refutes engine 99 at a window bank's chip enable during a reset. We expect that read to stay invisible at the ports, since ``read_issued`` is reset in the same cycle, but a proof needs models of the twelve banks in place of the black boxes.
-- Engine 92 and top 15 (a bank's output register loaded in every cycle). The consumers take ``bank_q`` only in the cycle after a read, which loads it again. The checker found no relation within its budget for top 15, and engine 92 was stopped.
-- Engine 98 and top 101 (lost resets of ``ring[4].walking`` and ``age_q[2]``). Each takes a reset register's value in the second cycle of a reset of 32 cycles or more, and ``age_q[2]`` only reaches the ``older`` tree as its first argument, which an entry without its valid bit never passes. Both proofs were undecided.
-- Engine 5 (``marker_take`` without ``input_valid``). The marker is requested only after the lanes have been idle for a cycle, so no vote is in that register. Its proof was undecided.
+- Engine 99, 28 and top 92 (lost resets of a crossbar request's valid bit). With the bank models the extra read during a reset is no longer a difference at the pins, but the proofs were undecided or ran out of memory. We expect the read to stay invisible at the ports, since ``read_issued`` is reset in the same cycle and the lanes ignore the returned depths while ``probe_served`` is reset.
+- The bank models have no refuted bad input yet: ``bad-bank-address`` ran out of memory or time in both runs.
+- Engine 92 and top 15 (a bank's output register loaded in every cycle). The consumers take ``bank_q`` only in the cycle after a read, which loads it again. Top 15 was undecided at 3,600 s, and engine 92 was not run again.
+- Engine 98 and top 101 (lost resets of ``ring[4].walking`` and ``age_q[2]``). Each takes a reset register's value in the second cycle of a reset of 32 cycles or more, and ``age_q[2]`` only reaches the ``older`` tree as its first argument, which an entry without its valid bit never passes. Both proofs were undecided at 3,600 s.
+- Engine 5 (``marker_take`` without ``input_valid``). The marker is requested only after the lanes have been idle for a cycle, so no vote is in that register. Its proof was undecided in the first round and was stopped for memory without a verdict in the second.
+- A proof of one unit at its own ports, which is smaller, would not compare the unit during the engine's first reset, and by our reading lane 3's ``busy`` (engine 98) and the crossbar's returned depths (engine 99) differ at their units' ports during later resets, where only the rest of the engine hides them. We did not use such proofs to close survivors.
 - The ``swap`` run reaches the compare stage at a swap only with the present timing. A change of timing that makes it miss the case now fails ``make check-swap-probe`` in CI, and the delays must then be found again with the probe.
