@@ -435,6 +435,28 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - n/a
      - n/a
      - ``handoff_report.rst``
+   * - so-top-7
+     - top
+     - sign-off run, slack and clocks only
+     - e75b088
+     - +18.05 SS (sign-off)
+     - 0
+     - +9.18 FF
+     - n/a
+     - n/a
+     - n/a
+     - this table
+   * - release-2
+     - both
+     - make signoff from a clean checkout, ended by a restart of the machine
+     - e75b088 (scripts ef7c224)
+     - n/a (top slack not reached)
+     - n/a
+     - n/a
+     - n/a
+     - engine 0 (sign-off)
+     - engine 15,988; top 10,482
+     - this table
 
 Notes on the rows:
 
@@ -470,3 +492,5 @@ Notes on the rows:
 - flow-5b finished flow-5a's routed top with the ECO stage: timing met with margin, but the violation at ``clk`` stayed.
 - flow-5 is ``make flow-all`` at commit ef7c224 on 8 threads in 15 minutes, with ``clk`` drawn 2 um deep and the ECO routing the violating nets again. The engine equals flow-5a's. The top's flat clock check gives taps within 2.3 ps at SS and 5.0 ps at FF, insertion 576.6 and 359.1 ps, skew 54.6 and 49.8 ps, the root at 151.5 and 83.1 ps and the levels' means 0.6 ps apart at SS; the H-tree layer check passes on all 10 nets.
 - handoff-3 is ``make handoff`` on flow-5's build folder, read in place through ``HANDOFF_SOURCE``, in 2 minutes 17 seconds on 4 threads. The stamps agreed with the files. The taps are within 2.5 ps at SS and 5.0 ps at FF, flat insertion is 566.9 and 353.8 ps, skew 53.4 and 49.9 ps, and the top's registers and each engine's have mean arrivals between 530.6 and 530.9 ps at SS. Flat setup at SS is +4.47 ps inside the engines, flat hold +36.67 and +10.97 ps, and hold buffers take 6.02% of the engine's cell area and 1.96% of the top's.
+- so-top-7 is ``signoff run signoff/fve_top.toml --only slack,clocks`` with its own folder on flow-5's top. Both checks pass: setup +18.05 ps at SS and hold +9.18 ps at FF.
+- release-2 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit ef7c224. Its databases equal flow-5's by checksum. The engine's run ended SIGNOFF FAIL on one check: ``rtl`` stopped with an error when its Verilog reader was killed for memory (exit -9) while mutant proofs shared the machine; the other 26 checks passed, DRC with no violation among them. The top's run failed ``rtl``: 13 of its 13,525 registers, all of them the leaf merge's compare, credit and store registers of engine port 0, were found different or without a partner, while the equivalence checker proves the same routed top equal to its RTL (``make equiv-top`` on flow-5). Every other top check that ended passed (design, equiv, bench, coverage, crossings, gatesim, LVS, placement, mutants, grid and macros). A restart of the machine ended the run before the top's parasitics, slack, power, IR drop, DRC, routing, levels and goals and before the flat scripts. Its logs were lost with the machine's cache. Commit f8de847 lists those registers under ``[[retimed]]`` in the top's sign-off settings.
