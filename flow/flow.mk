@@ -64,7 +64,7 @@ define stamp
 endef
 
 .PHONY: FORCE floorplan-engine place-engine floorplan-top place-top early-engine early-top \
-	check-floorplan-engine check-floorplan-top check-floorplan-bad picture-engine picture-top flow-ci \
+	check-floorplan-engine check-floorplan-top check-floorplan-bad picture-engine picture-top picture-top-routed flow-ci \
 	cts-engine route-engine views-engine gds-engine cts-top route-top gds-top \
 	check-route-engine check-route-top check-clock check-clock-bad check-htree-top check-htree-bad flow-all
 FORCE:
@@ -293,6 +293,11 @@ picture-engine: $(ENGINE_DIR)/place.def
 picture-top: $(TOP_DIR)/place.def
 	$(call level_env,fve_top) DEF_FILE=$< PNG_FILE=$(TOP_DIR)/place.png PICTURE_RESOLUTION=0.25 && \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) $(FLOW_DIR)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+# The README's picture: the routed top, drawn from its final DEF; copied to runs/layout.png by hand.
+picture-top-routed: $(TOP_DIR)/final.def
+	$(call level_env,fve_top) DEF_FILE=$< PNG_FILE=$(TOP_DIR)/final.png PICTURE_RESOLUTION=0.25 && \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) $(FLOW_DIR)/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1
 
 # FLAT TIMING
 include $(FLOW_DIR)/flat.mk
