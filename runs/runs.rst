@@ -457,6 +457,17 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - engine 0 (sign-off)
      - engine 15,988; top 10,482
      - this table
+   * - release-3
+     - both
+     - make signoff from a clean checkout: engine SIGNOFF PASS, top SIGNOFF FAIL on one check (electrical)
+     - e75b088 (scripts d64dabf)
+     - engine +4.11 SS, +129.12 FF; top +18.05 SS, +169.54 FF (sign-off)
+     - 0
+     - engine +36.67 SS, +6.21 FF; top +42.31 SS, +9.18 FF
+     - n/a
+     - 0 (router and sign-off)
+     - engine 15,698; top 10,196 (sign-off)
+     - ``signoff_release.rst``
 
 Notes on the rows:
 
@@ -494,3 +505,4 @@ Notes on the rows:
 - handoff-3 is ``make handoff`` on flow-5's build folder, read in place through ``HANDOFF_SOURCE``, in 2 minutes 17 seconds on 4 threads. The stamps agreed with the files. The taps are within 2.5 ps at SS and 5.0 ps at FF, flat insertion is 566.9 and 353.8 ps, skew 53.4 and 49.9 ps, and the top's registers and each engine's have mean arrivals between 530.6 and 530.9 ps at SS. Flat setup at SS is +4.47 ps inside the engines, flat hold +36.67 and +10.97 ps, and hold buffers take 6.02% of the engine's cell area and 1.96% of the top's.
 - so-top-7 is ``signoff run signoff/fve_top.toml --only slack,clocks`` with its own folder on flow-5's top. Both checks pass: setup +18.05 ps at SS and hold +9.18 ps at FF.
 - release-2 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit ef7c224. Its databases equal flow-5's by checksum. The engine's run ended SIGNOFF FAIL on one check: ``rtl`` stopped with an error when its Verilog reader was killed for memory (exit -9) while mutant proofs shared the machine; the other 26 checks passed, DRC with no violation among them. The top's run failed ``rtl``: 13 of its 13,525 registers, all of them the leaf merge's compare, credit and store registers of engine port 0, were found different or without a partner, while the equivalence checker proves the same routed top equal to its RTL (``make equiv-top`` on flow-5). Every other top check that ended passed (design, equiv, bench, coverage, crossings, gatesim, LVS, placement, mutants, grid and macros). A restart of the machine ended the run before the top's parasitics, slack, power, IR drop, DRC, routing, levels and goals and before the flat scripts. Its logs were lost with the machine's cache. Commit f8de847 lists those registers under ``[[retimed]]`` in the top's sign-off settings.
+- release-3 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit d64dabf beside the lock's folder, in 2 hours 38 minutes, the only job on the machine. The engine gave SIGNOFF PASS (28 checks, the lock compared) and the top passed 28 checks and failed one: electrical, where setup repair at placement had left a gate on the port net of ``pose_ready``. The top's ``rtl`` check passed with the leaf merge's port-0 registers listed as moved; the flat clock check, flat timing on the sign-off parasitics (+9.03 ps setup at SS, +9.32 ps hold at FF) and every target script passed. Its ECO summaries and flat clock check give flow-5's figures to the last digit.

@@ -1,5 +1,8 @@
+Release runs
+============
+
 Release run release-1
-=====================
+---------------------
 
 ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 48160b4, with an empty build folder, in 2 hours 35 minutes. It rebuilt both levels from the RTL of commit e75b088 to GDS. The engine's stages gave flow-2's databases again and the top's gave flow-4's, since the flow repeats exactly at a fixed thread count. The sign-off command then ran in full on the engine (45 minutes) and on the top (90 minutes), each with ``--record``, and the clock, target and flat timing scripts ran on the sign-off run's parasitics. ``make handoff`` followed in the same checkout, in 1 minute 39 seconds, and wrote every view; its tap-arrival and hold report equals handoff-2's line for line, but for session times.
 
@@ -53,3 +56,48 @@ flat setup SS / hold FF           +15.06 / +4.72 ps (flat-3)  +18.77 / +4.17 ps
 ================================  ==========================  ===================
 
 The drop and power figures are estimates, since the SRAMs have typical-only models. Not run in release-1: the protocol models (``make model``, outside CI and sign-off). The top's bench run ``swap`` was added after commit 48160b4, so the release run's bench and mutant checks ran without it.
+
+Release run release-3
+---------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit d64dabf beside the lock's folder, with an empty build folder, in 2 hours 38 minutes, the only job on the machine. It rebuilt both levels from the RTL of commit e75b088 to GDS (flow in 15 minutes); its ECO summaries and flat clock check give flow-5's figures to the last digit. The sign-off command ran in full on the engine (about 55 minutes) and on the top (about 93 minutes), each with ``--record``, and the clock, target and flat timing scripts ran after them. Its ``runs/signoff.csv`` is not the committed one, since the top failed.
+
+Verdicts::
+
+    SIGNOFF PASS fve_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fve_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's one failure::
+
+    FAIL  electrical   12 of 13 items passed, 3982 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: pose_ready
+
+Setup repair at the top's placement had split the load of ``pose_ready``'s port buffer and left a gate of ``u_pose_out`` on the port's own net (``pose_ready ( PIN pose_ready ) ( rebuffer3939 A ) ( u_pose_out._0451_ B )`` in ``place.def``). Release-1's top, synthesized on the older engine views, kept its buffer. Commit 07e7541 keeps the net between each of the top's ports and its buffer from placement on.
+
+The top's ``rtl`` check passed with the leaf merge's port-0 registers listed under ``[[retimed]]`` (commit f8de847)::
+
+    PASS  rtl          7 of 7 items passed, 1332 s
+            note: not a full proof: 110 of 42238 compare points rest on 20000 random cycles
+
+Every other check of both levels passed, among them the engine's ``rtl``, which release-2 lost to a memory kill, and the lock comparison (2 of 2 items), which the earlier release runs, checked out away from the lock, could not make. The own scripts all passed (the flat clock check on the flow's parasitics, flat timing on the sign-off run's):
+
+================================  ==========================
+Figure                            release-3
+================================  ==========================
+engine setup SS / FF              +4.11 / +129.12 ps
+engine hold SS / FF               +36.67 / +6.21 ps
+engine IR drop, power             0.92%, 172.2 mW
+engine mutants                    28 of 30, 17 of 20
+top setup SS / FF                 +18.05 / +169.54 ps
+top hold SS / FF                  +42.31 / +9.18 ps
+top port skew, clock skew         25.4 ps, 31.0 ps (sign-off)
+top IR drop, power                1.30%, 760.0 mW
+top mutants                       28 of 30, 18 of 20
+taps SS / FF                      2.3 / 5.0 ps
+levels' means at SS               top 540.3 ps, engines 540.9 ps
+insertion SS / FF                 576.6 / 359.1 ps
+skew SS / FF (flat)               54.6 / 49.8 ps
+flat setup SS / hold FF           +9.03 / +9.32 ps
+SLVT engine / top                 11.6% / 10.2%
+hold buffers engine / top         6.02% / 1.96%
+================================  ==========================
