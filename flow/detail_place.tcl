@@ -8,31 +8,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs
-
-# With KEEP_PORT_BUFFERS = 1, the net between each port and its buffer is kept as it is, so that
-# later repair cannot take a port buffer out and hang logic on the port itself. At the top built
-# on the engine views with the tap buffer's latency, setup repair at placement did so on
-# pose_ready (rebuffer3939 beside a gate of u_pose_out on the port's net), which the sign-off
-# command's electrical check fails. The flag is saved in the database for every later stage.
-if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)} {
-  set kept 0
-  set other {}
-  foreach port [get_ports *] {
-    set net [get_nets -quiet -of_objects $port]
-    if {$net eq ""} {
-      continue
-    }
-    set pins [get_pins -quiet -of_objects $net]
-    if {[llength $pins] == 1 && [get_property [get_cells -of_objects $pins] is_buffer]} {
-      set_dont_touch $net
-      incr kept
-    } else {
-      lappend other [get_full_name $port]
-    }
-  }
-  # The clock ports, which buffer_ports leaves to the clock tree, are among the others.
-  puts "kept the nets of $kept ports with their buffers; without one buffer: [lsort $other]"
-}
 estimate_parasitics -placement
 repair_design
 
