@@ -234,6 +234,44 @@ proc route_changes {cells_before nets_before} {
   }
 }
 
+# Loads that share an input port's net with the port's buffer are moved behind that buffer, so
+# that no gate hangs on a port itself. Setup repair at placement can split a port buffer's load
+# and leave a gate on the port (pose_ready in release-3, which the sign-off command's electrical
+# check fails). The ports' nets are not kept from placement on, because the changed placement
+# then moved the H-tree root's route off M6 and M7. The move comes before the ECO's repair, which
+# then has the buffer's added delay to mend. Returns the count of pins moved.
+proc loads_behind_port_buffers {} {
+  set moved 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2} continue
+    set buffers {}
+    foreach iterm $iterms {
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers $iterm
+      }
+    }
+    if {[llength $buffers] != 1} {
+      puts $::summary "  port [$bterm getName]: [llength $iterms] loads, [llength $buffers] buffers, left as it is"
+      continue
+    }
+    set buffer [lindex $buffers 0]
+    set buffered [[[$buffer getInst] findITerm Y] getNet]
+    foreach iterm $iterms {
+      if {$iterm eq $buffer} continue
+      puts $::summary "  port [$bterm getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved behind [[$buffer getInst] getName]"
+      $iterm disconnect
+      $iterm connect $buffered
+      incr moved
+    }
+    # Repair below may size the buffer, but not split its load again.
+    set_dont_touch [get_nets [$net getName]]
+  }
+  return $moved
+}
+
 # NETS LEFT WITH VIOLATIONS
 # The detailed route's report names the nets of any violation that it left. Their wires are
 # taken up in the first round and routed again with the changes.
@@ -256,6 +294,7 @@ puts $summary "\nrepair"
 set cells_before [cell_records]
 set nets_before [net_records]
 global_route -start_incremental
+puts $summary "  [loads_behind_port_buffers] loads moved behind port buffers"
 repair_design
 repair_setup_and_hold $::env(ECO_SETUP_MARGIN) 0
 
