@@ -296,7 +296,7 @@ picture-top: $(TOP_DIR)/place.def
 
 # The README's picture: the routed top, drawn from its final DEF; copied to runs/layout.png by hand.
 picture-top-routed: $(TOP_DIR)/final.def
-	$(call level_env,fve_top) DEF_FILE=$< PNG_FILE=$(TOP_DIR)/final.png PICTURE_RESOLUTION=0.25 && \
+	$(call level_env,fve_top) DEF_FILE=$< PNG_FILE=$(TOP_DIR)/final.png PICTURE_RESOLUTION=0.92 && \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) $(FLOW_DIR)/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1
 
 # FLAT TIMING
