@@ -60,6 +60,8 @@ Clock
 
 ``clk`` is the only pin of the core clock. Our H-tree takes it from the pin to five taps, and below each tap the level builds its own tree. The Liberty views carry the propagated tree in their arcs, so the SoC balances its clock to the ``clk`` pin and takes the latency from the view.
 
+The table is handoff-3's, on flow-5. handoff-4, on flow-6's top, where the ECO stage moved a gate of the pose output behind ``pose_ready``'s buffer, gave the same taps (2.5 and 5.0 ps), flat insertion (566.9 and 353.8 ps), skew, level means, flat hold (+36.67 and +10.97 ps) and hold buffers; its view rows were not compared line by line.
+
 ===============================================  ===========  ========  ===========  ======
 From ``clk`` (handoff-3)                         SS           TT        FF           Limit
 ===============================================  ===========  ========  ===========  ======
@@ -93,7 +95,7 @@ Rebuilding the H-tree
 
 The buffer cells, spacing and gaps are the ``HTREE_*`` settings in ``flow/fve_top.env``. The stage then adds ``BUFx12f`` delay buffers (``htree_pad_*``) below the spine tap until the top's own tree comes within half a buffer's delay of the engine's mean insertion delay at SS, read from the engine's latency file, and then sizes each pad to come nearer. It sizes the junctions and the spine tap for equal tap arrivals. In flow-5 five pads gave the top's tree 286.3 ps against the engine's 285.8 ps on the placement's estimate.
 
-The routing stage holds the tree's nets to M6 and M7 (the router's per-net layer range, ``tools/top_settings.tcl``) and sizes the junctions again on the global routes. The routing ends after the detailed route, and the top is finished by the same ECO stage as the engine. It repairs setup and hold on the extracted parasitics and routes again the nets that it changed and every net that the detailed route left with a violation. After the ECO the junctions, the taps and the pads are trimmed on the routed parasitics by swapping their threshold flavours, which share one footprint, so no wire moves. The junctions and taps are swapped to bring the taps together, and the pads to bring the top's tree nearest the engine's delay. In flow-5 the trim changed neither figure: the taps stayed within 5.0 ps and the top's tree at 283.7 ps against 285.8 ps.
+The routing stage holds the tree's nets to M6 and M7 (the router's per-net layer range, ``tools/top_settings.tcl``) and sizes the junctions again on the global routes. The routing ends after the detailed route, and the top is finished by the same ECO stage as the engine. Before its repair it moves any load that shares an input port's net with the port's buffer behind that buffer and keeps that net, so that no gate hangs on a port. It repairs setup and hold on the extracted parasitics and routes again the nets that it changed and every net that the detailed route left with a violation. After the ECO the junctions, the taps and the pads are trimmed on the routed parasitics by swapping their threshold flavours, which share one footprint, so no wire moves. The junctions and taps are swapped to bring the taps together, and the pads to bring the top's tree nearest the engine's delay. In flow-5 the trim changed neither figure: the taps stayed within 5.0 ps and the top's tree at 283.7 ps against 285.8 ps.
 
 A change to the script or its settings reruns the top from its clock tree stage on ``make route-top gds-top``. ``make check-htree-top`` holds the routed tree to M6 and M7, its width and its rule, and ``make check-clock`` measures the taps, insertion, skew and the levels' means.
 

@@ -151,3 +151,19 @@ Not checked:
 - The top's views were read back by no tool, and the top's abstract pins were not compared with its netlist.
 - The stamps tie the engine's database, SPEF, DEF, abstract and Liberty, the engine's GDS and the top's DEF together, but no stamp covers the top's database and SPEF or either level's netlist. For the two netlists and the two DEF files we compared the checksums with those that the router printed when it wrote them (the engine's ECO stage and the top's trim stage), and they agreed. The top's database and SPEF were not compared with anything.
 - No drop or power analysis was run on flow-5's layouts. Those figures in the integration notes are still release-1's.
+
+handoff-4
+---------
+
+``make handoff NUM_THREADS=8`` on a copy of flow-6's build folder (the engine and top of release-3, with the top's ECO stage run again at commit fa28958), in 1 minute 19 seconds. The stamps agreed with the files. Its tap-arrival and hold report gives handoff-3's clock and hold figures::
+
+    taps spread 2.5                                  (SS)
+    flat from clk: insertion 566.9 skew 53.4         (SS)
+    hold flat wns 36.67                              (SS, functional)
+    setup flat wns 4.47                              (SS, functional)
+    taps spread 5.0                                  (FF)
+    flat from clk: insertion 353.8 skew 49.9         (FF)
+    hold flat wns 10.97                              (FF, functional)
+    setup flat wns 172.26                            (FF, functional)
+
+Hold buffers take 6.02% of the engine's cell area and 1.96% of the top's. The views' own rows were not compared with handoff-3's line by line.

@@ -468,6 +468,72 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0 (router and sign-off)
      - engine 15,698; top 10,196 (sign-off)
      - ``signoff_release.rst``
+   * - so-top-8
+     - top
+     - sign-off run, rtl only
+     - e75b088
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - this table
+   * - release-4
+     - both
+     - make signoff from a clean checkout, stopped by the H-tree layer check in the flow
+     - e75b088 (scripts 07e7541)
+     - top +10.24 SS, +180.57 FF routed
+     - 0
+     - top +40.83 SS, +17.66 FF
+     - n/a
+     - 0 (router)
+     - top 10,514
+     - this table
+   * - flow-6
+     - top
+     - ECO stage again on release-3's routed top, GDS
+     - e75b088 (scripts fa28958)
+     - +8.88 SS, +168.32 FF routed
+     - 0
+     - +42.76 SS, +17.64 FF
+     - n/a
+     - 0 (router)
+     - 10,482
+     - this table
+   * - ci-2
+     - both
+     - make ci from a clean checkout, empty HOME
+     - e75b088 (scripts 621d64d)
+     - engine +4.47 SS; top +5.70 SS routed
+     - 0
+     - engine +7.49 FF; top +17.64 FF
+     - n/a
+     - 0 (router)
+     - engine 15,988; top 10,482
+     - this table
+   * - gates-6
+     - both
+     - CI's layout checks on flow-6
+     - e75b088 (scripts 6e136af)
+     - engine +4.47 SS; top +8.88 SS routed, flat +4.47 SS
+     - 0
+     - flat +36.67 SS, +10.97 FF
+     - n/a
+     - 0 (router)
+     - engine 15,988; top 10,482
+     - this table
+   * - handoff-4
+     - both, flat
+     - hand-off views and report
+     - e75b088
+     - +4.47 SS (functional)
+     - 0
+     - +36.67 SS, +10.97 FF
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff_report.rst``
 
 Notes on the rows:
 
@@ -506,3 +572,9 @@ Notes on the rows:
 - so-top-7 is ``signoff run signoff/fve_top.toml --only slack,clocks`` with its own folder on flow-5's top. Both checks pass: setup +18.05 ps at SS and hold +9.18 ps at FF.
 - release-2 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit ef7c224. Its databases equal flow-5's by checksum. The engine's run ended SIGNOFF FAIL on one check: ``rtl`` stopped with an error when its Verilog reader was killed for memory (exit -9) while mutant proofs shared the machine; the other 26 checks passed, DRC with no violation among them. The top's run failed ``rtl``: 13 of its 13,525 registers, all of them the leaf merge's compare, credit and store registers of engine port 0, were found different or without a partner, while the equivalence checker proves the same routed top equal to its RTL (``make equiv-top`` on flow-5). Every other top check that ended passed (design, equiv, bench, coverage, crossings, gatesim, LVS, placement, mutants, grid and macros). A restart of the machine ended the run before the top's parasitics, slack, power, IR drop, DRC, routing, levels and goals and before the flat scripts. Its logs were lost with the machine's cache. Commit f8de847 lists those registers under ``[[retimed]]`` in the top's sign-off settings.
 - release-3 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit d64dabf beside the lock's folder, in 2 hours 38 minutes, the only job on the machine. The engine gave SIGNOFF PASS (28 checks, the lock compared) and the top passed 28 checks and failed one: electrical, where setup repair at placement had left a gate on the port net of ``pose_ready``. The top's ``rtl`` check passed with the leaf merge's port-0 registers listed as moved; the flat clock check, flat timing on the sign-off parasitics (+9.03 ps setup at SS, +9.32 ps hold at FF) and every target script passed. Its ECO summaries and flat clock check give flow-5's figures to the last digit.
+- so-top-8 is ``signoff run signoff/fve_top.toml --only rtl -j 2`` with its own folder on release-3's top, started once that run's flow had ended and before its top run: the check passed in 348 s with the leaf merge's port-0 registers listed as moved, with 110 of 42,238 compare points resting on random cycles.
+- release-4 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 07e7541, which kept each of the top's port nets to its buffer from placement on. Placement gave ``pose_ready`` one buffer, and the ECO ended at +10.24 ps of setup at SS and +17.66 ps of hold at FF with no router violation, but the router had taken the H-tree root net onto 0.28 um of M5 and 5.3 um of 0.032 um tapers on M6 and M7 beside the east junction (DRT-9860), so the H-tree layer check failed and the run stopped after 14 minutes, before the sign-off command. Commit 4a497e5 took the change back.
+- flow-6 is ``make gds-top check-htree-top check-clock NUM_THREADS=8`` at commit fa28958 in a build folder that held release-3's databases: the ECO stage moved ``pose_ready``'s gate behind the port's buffer before its repair and ran again at both levels. The engine's final DEF and views are byte for byte release-3's. The top's ECO ends at +8.88 ps of setup at SS and +17.64 ps of hold at FF with no router violation; the H-tree layer check passes (23 items) and the flat clock check gives release-3's figures (taps within 2.3 and 5.0 ps, levels' means 0.6 ps apart, insertion 576.6 and 359.1 ps, skew 54.6 and 49.8 ps). A first try of the move after the ECO's repair left -28.45 ps on the paths from ``pose_ready`` into ``u_pose_out.pose_data``, because the added buffer was a BUFx2 that repair no longer saw.
+- ci-2 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 621d64d, in 27 minutes 1 second, the only job on the machine; it passed. Its flow gives release-3's databases; the commits after it change the top's ECO stage.
+- gates-6 is ``make gates checks-ci equiv-engine equiv-top NUM_THREADS=8`` at commit 6e136af in a copy of flow-6's build folder, in 2 minutes 45 seconds beside so-top-9: every flow gate, flat timing (+4.47 ps setup at SS inside the engines, +10.97 ps hold at FF), the scan and reset simulations, the swap probe and each bad case gave their expected results, and the equivalence checker proved both routed netlists equal to their RTL.
+- handoff-4 is ``make handoff NUM_THREADS=8`` on the same copy, in 1 minute 19 seconds. The stamps agreed with the files, and the report gives handoff-3's figures: taps within 2.5 ps at SS and 5.0 ps at FF, flat insertion 566.9 and 353.8 ps, flat hold +36.67 and +10.97 ps, flat setup +4.47 ps at SS and +172.26 ps at FF, and hold buffers at 6.02% of the engine's cell area and 1.96% of the top's.
