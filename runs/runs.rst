@@ -534,6 +534,28 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - n/a
      - n/a
      - ``handoff_report.rst``
+   * - flat-6
+     - both, flat
+     - flat timing on sign-off parasitics
+     - e75b088
+     - +11.76 SS (functional)
+     - 0
+     - +36.66 SS, +9.77 FF
+     - n/a
+     - n/a
+     - n/a
+     - this table
+   * - so-top-9
+     - top
+     - sign-off run, full: 29 checks passed, record failed against release-1's figures
+     - e75b088 (scripts 6e136af)
+     - +16.51 SS, +171.37 FF (sign-off)
+     - 0
+     - +42.31 SS, +9.62 FF
+     - n/a
+     - 0 (sign-off)
+     - 10,196 (sign-off)
+     - ``signoff_release.rst``
 
 Notes on the rows:
 
@@ -578,3 +600,5 @@ Notes on the rows:
 - ci-2 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 621d64d, in 27 minutes 1 second, the only job on the machine; it passed. Its flow gives release-3's databases; the commits after it change the top's ECO stage.
 - gates-6 is ``make gates checks-ci equiv-engine equiv-top NUM_THREADS=8`` at commit 6e136af in a copy of flow-6's build folder, in 2 minutes 45 seconds beside so-top-9: every flow gate, flat timing (+4.47 ps setup at SS inside the engines, +10.97 ps hold at FF), the scan and reset simulations, the swap probe and each bad case gave their expected results, and the equivalence checker proved both routed netlists equal to their RTL.
 - handoff-4 is ``make handoff NUM_THREADS=8`` on the same copy, in 1 minute 19 seconds. The stamps agreed with the files, and the report gives handoff-3's figures: taps within 2.5 ps at SS and 5.0 ps at FF, flat insertion 566.9 and 353.8 ps, flat hold +36.67 and +10.97 ps, flat setup +4.47 ps at SS and +172.26 ps at FF, and hold buffers at 6.02% of the engine's cell area and 1.96% of the top's.
+- flat-6 is ``make flat-timing FLAT_SPEF_SOURCE=signoff`` on the copy of flow-6's build, with the engine's parasitics of release-3's sign-off run (copied, since the ECO stage's second run had written the same engine DEF anew) and the top's of so-top-9, in 1 minute 10 seconds: +11.76 ps of setup at SS inside the engines and +9.77 ps of hold at FF, every session passing.
+- so-top-9 is ``signoff run signoff/fve_top.toml -j 6`` with its own folder and without ``--record``, on flow-6's top at commit 6e136af, in 88 minutes beside gates-6 and handoff-4. 29 checks passed, electrical (13 of 13) among them, with DRC clean on 697 windows, LVS, IR drop 1.30% and routing. The record check failed: it compared the run's figures with ``runs/signoff.csv``, written by release-1, and the top's wire length of 655,410 um lies outside the recorded 636,190 um and its tolerance of 12,700 um.

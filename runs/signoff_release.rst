@@ -101,3 +101,21 @@ flat setup SS / hold FF           +9.03 / +9.32 ps
 SLVT engine / top                 11.6% / 10.2%
 hold buffers engine / top         6.02% / 1.96%
 ================================  ==========================
+
+The top after the fix: so-top-9
+-------------------------------
+
+``signoff run signoff/fve_top.toml -j 6`` with its own folder, without ``--record``, on flow-6's top (release-3's databases with the top's ECO stage run again at commit fa28958), in 88 minutes. It is not a release run: the layout was not rebuilt from a clean checkout.
+
+Verdict and the lines that changed from release-3::
+
+    PASS  electrical   13 of 13 items passed, 3240 s
+    PASS  slack        36 of 36 items passed, 3243 s
+    PASS  ir           2 of 2 items passed, 4196 s
+    PASS  drc          3 of 3 items passed, 4329 s
+    PASS  routing      6 of 6 items passed, 5306 s
+    FAIL  record       19 of 20 items passed, 0 s
+            fail wire_length_um: 6.5541e+05, recorded as 6.3619e+05 (within 1.27e+04)
+    SIGNOFF FAIL fve_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compares a run without ``--record`` with ``runs/signoff.csv``, which release-1 wrote; the top's wires have grown by 3.0% since then, with the H-tree held to M6 and M7 and the new ECO stage. Setup is +16.51 ps at SS and +171.37 ps at FF, hold +42.31 ps at SS and +9.62 ps at FF, the port registers within 25.4 ps of the top's mean arrival and the clock skew 30.9 ps. Flat timing on the sign-off parasitics of this run and of release-3's engine (flat-6) passes with +11.76 ps of setup at SS and +9.77 ps of hold at FF.
