@@ -91,7 +91,7 @@ Window
 
 Lines are numbered by a counter n in each engine that starts at 0 at reset and runs on across frames; the frame's own line number serves only for the frame-edge bounds. The window holds 48 lines of up to 64 words. Word w of line n lives in bank (n + 5w) mod 12, at address 64 x ((n div 12) mod 4) + w. Each word has exactly one place, and the words near one pixel spread over the banks, including at long range where the offsets shrink.
 
-Write rule. Line n + 24 may be written once no pixel of line n - 1 or earlier is in flight in any lane or waiting for release. This is the only flow control on the broadcast, through the FIFO and its credits. A pixel stops holding its lines after its last node test, before its leaf is read. The lanes' oldest lines are gathered every four cycles, so a write can come a few cycles later than the rule allows, never earlier.
+Write rule. Line n + 24 may be written once no pixel of line n - 1 or earlier is in flight in any lane or waiting for release. This is the only flow control on the broadcast, through the FIFO and its credits. A pixel stops holding its lines after its last node test, before its leaf is read. The lanes' oldest lines are gathered every eight cycles, so a write can come a few cycles later than the rule allows, never earlier.
 
 Release rule. A pixel of line n is released to the lanes once line n + 23 is fully written, or once the last line of n's frame is written. A pixel of a frame is released only after every lane has finished every pixel of the previous frame and the previous frame's marker is queued in `fve_leaf_tx`. So no probe meets an unwritten line, the last lines of a frame are classified without waiting for the next frame, and no vote of a frame overtakes one of the frame before.
 

@@ -240,7 +240,7 @@ control           17 of 20 (1 proved unchanged)                          17 of 2
 
 The survivors are now engine 5, 28, 92, 98 and 99. The top was not run again, since neither its RTL, its testbench nor its runs changed.
 
-Two weaknesses remain. The part relies on lane 0 still holding line 2 when the dispatcher hands out line 18. ``OP_CREDITS_HELD`` shows that line 2 was held, but nothing in the bench shows that line 18 had been reached before the credits came back, so a change of the queue depths, the credits or the dispatcher's pace could make the part pass without the jump. We also found that the specification says the lanes' oldest lines are gathered every four cycles, while the dispatcher moves the retire line once every eight. The bound of 60 cycles holds for either, and we did not change the specification.
+Two weaknesses remain. The part relies on lane 0 still holding line 2 when the dispatcher hands out line 18. ``OP_CREDITS_HELD`` shows that line 2 was held, but nothing in the bench shows that line 18 had been reached before the credits came back, so a change of the queue depths, the credits or the dispatcher's pace could make the part pass without the jump. We also found that the specification says the lanes' oldest lines are gathered every four cycles, while the dispatcher moves the retire line once every eight. The bound of 60 cycles holds for either. The specification now says every eight cycles, as the dispatcher does (section "Window", write rule).
 
 Swap probe in CI
 ----------------
