@@ -27,6 +27,8 @@ File                                   Content
 
 The timing views are written with the level's functional constraints, without input drivers or derates, and with propagated clocks. The top's SDC has no views mode, so its view session leaves out its ``set_driving_cell`` and ``set_timing_derate`` lines. The SoC applies its own derates to the views. The timing model leaves out the exceptions that name their end points (the clock-domain crossings' bounds), so its arcs there are tighter than the design's.
 
+The hand-off reads the top's views back, one session a corner (``make handoff-readback``). The views session of each corner also writes the routed database's worst setup and hold slack through every signal port, with each data port's delay set to 0 against the ideal edge of its own clock (``pclk`` for the APB ports, ``presetn`` and the last scan chain, ``clk`` for the rest). The read-back then reads the abstract and the timing view alone, as the SoC would: the abstract must be a block of the die's size whose signal pins are the database's ports, with their directions, each with a shape; a stand-in netlist with one ``fve_top`` and every pin on a port of its own must link against the timing view, whose pins must have the same directions; and, with the same port delays and propagated clocks, every port's worst slack must agree with the database's within 2 ps, and a port without a path in one must have none in the other. ``rst_n`` and ``presetn`` are not compared, since their maximum-delay and hold exceptions are not repeated on the stand-in. The stand-in's slacks judge the views only: with zero port delays some outputs read about -200 ps at SS, which the SDC's budgets do not ask for. On flow-6's views the slacks of 264 pins (510 figures a corner) agreed within 1.12 ps at SS, 0.62 ps at TT and 0.65 ps at FF (rb-1). ``make handoff-readback-bad`` gives the read-back a reference with one setup slack 20 ps better, and it fails there.
+
 Outline and pins
 ----------------
 
@@ -210,7 +212,7 @@ The worst hold end of the whole design lies inside the engines at both corners. 
 What was not checked
 --------------------
 
-- Nothing reads the top's abstract or timing views back: no flow or sign-off run uses them, and their pins have not been compared with the netlist.
+- No flow or sign-off run uses the top's abstract or timing views; the read-back below compares them with the routed database, with stand-in port delays and without the constraints' exceptions.
 - The SRAMs have typical-only timing and power models, so every SRAM timing arc at SS and FF, and every power and drop figure, is an estimate.
 - The SRAMs have no layout in the kit, so both GDS files hold them as empty cells. The SoC must merge real SRAM layouts.
 - The drop and power figures were taken on release-1's layouts, not on flow-5's. Flat drop across both levels was not analysed, and the bump plan of the SoC has not been checked against the top's M9 pins.

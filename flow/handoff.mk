@@ -27,10 +27,10 @@ HANDOFF_STAMPS := fve_engine/views.inputs fve_engine/gds.inputs fve_top/route.in
 ENGINE_BUDGETS_ARGS = --rtl rtl/fve_engine.sv --top fve_engine \
 	$(foreach mode,$(HANDOFF_MODES),--mode $(mode)=constraints/fve_engine.$(mode).sdc)
 
-.PHONY: handoff handoff-sources handoff-copy handoff-views handoff-budgets handoff-report \
+.PHONY: handoff handoff-sources handoff-copy handoff-views handoff-readback handoff-readback-bad handoff-budgets handoff-report \
 	port-budgets-doc port-budgets-check port-budgets-bad handoff-sources-bad handoff-bad
 
-handoff: handoff-copy handoff-views handoff-budgets handoff-report
+handoff: handoff-copy handoff-views handoff-readback handoff-readback-bad handoff-budgets handoff-report
 	{ echo "source $(abspath $(HANDOFF_SOURCE))"; \
 	  echo "commit $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" || echo ", with changes not committed")"; } \
 		> $(HANDOFF_DIR)/SOURCE
@@ -73,7 +73,8 @@ handoff-copy: handoff-sources
 handoff_view_env = export PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) \
 	DESIGN_NAME=fve_top VIEW_CORNER=$(1) VIEW_DIR=$(handoff_top) VIEW_DATABASE=$(handoff_source_top)/final.odb \
 	VIEW_PARASITICS=$(handoff_source_top)/final.spef SDC_FILE=constraints/fve_top.sdc VIEW_SUPPLY_LAYER=M9 \
-	VIEW_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(handoff_engine)/fve_engine_$(1).lib"
+	VIEW_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(handoff_engine)/fve_engine_$(1).lib" \
+	VIEW_READBACK_REFERENCE=$(handoff_logs)/readback_reference_$(1).tsv
 
 handoff-views: handoff-copy
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -83,6 +84,40 @@ handoff-views: handoff-copy
 		grep -h 'mean insertion' $(handoff_logs)/views_$$corner.log; \
 	done
 	@test -s $(handoff_top)/fve_top.lef || { echo "FAIL hand-off: no fve_top.lef"; exit 1; }
+
+# READ-BACK OF THE TOP'S VIEWS
+# Each corner's views session also writes the routed database's worst slack through every port
+# (port_slacks.tcl); the read-back then reads the abstract and the timing view alone, as the
+# SoC would, and compares pins, directions, die size and those slacks (views_readback.tcl). The
+# tolerance covers the view's table interpolation at the constraints' 10 fF load (1.12 ps at
+# most on the views of flow-6). rst_n and presetn carry maximum-delay and hold exceptions in the
+# constraints, which the stand-in netlist does not repeat, so their slacks are not compared.
+READBACK_TOLERANCE       ?= 2
+READBACK_EXCEPTION_PORTS := rst_n presetn
+
+handoff_readback_env = export PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=$(1) \
+	READBACK_DIR=$(3) READBACK_REFERENCE=$(2) READBACK_LEF=$(handoff_top)/fve_top.lef \
+	READBACK_LIB=$(handoff_top)/fve_top_$(1).lib READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+	READBACK_EXCEPTION_PORTS="$(READBACK_EXCEPTION_PORTS)"
+
+handoff-readback: handoff-views
+	@for corner in $(HANDOFF_CORNERS); do \
+		( $(call handoff_readback_env,$${corner},$(handoff_logs)/readback_reference_$${corner}.tsv,$(handoff_logs)/readback) \
+			&& $(PNR) $(FLOW_DIR)/views_readback.tcl ) > $(handoff_logs)/readback_$$corner.log 2>&1 \
+			|| { grep -E 'FAIL|Error|ERROR' $(handoff_logs)/readback_$$corner.log | tail -n 20; exit 1; }; \
+		grep -h '^read-back' $(handoff_logs)/readback_$$corner.log; \
+	done
+
+# The read-back must fail on a reference in which one port's setup slack is 20 ps better.
+handoff-readback-bad: handoff-readback
+	@awk -F'\t' -v OFS='\t' '$$1 == "depth_data[5]" { $$3 += 20 } { print }' \
+		$(handoff_logs)/readback_reference_SS.tsv > $(handoff_logs)/readback_bad_reference_SS.tsv
+	@! ( $(call handoff_readback_env,SS,$(handoff_logs)/readback_bad_reference_SS.tsv,$(handoff_logs)/readback_bad) \
+		&& $(PNR) $(FLOW_DIR)/views_readback.tcl ) > $(handoff_logs)/readback_bad_SS.log 2>&1 \
+		|| { echo "FAIL: the read-back passed a reference with one slack changed by 20 ps"; exit 1; }
+	@grep -q 'FAIL read-back SS: setup through depth_data\[5\]' $(handoff_logs)/readback_bad_SS.log \
+		|| { echo "FAIL: the read-back's bad case failed for another reason"; tail -n 5 $(handoff_logs)/readback_bad_SS.log; exit 1; }
+	@echo "read-back: bad case failed as expected"
 
 # ENGINE PORT BUDGETS
 handoff-budgets: handoff-copy

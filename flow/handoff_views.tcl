@@ -33,6 +33,15 @@ puts "mean insertion delay at $corner [exec cat $out/${name}_$corner.latency] ps
 # TIMING VIEW
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 
+# PORT SLACKS
+# The database's side of the views' read-back (views_readback.tcl). It sets the ports' delays
+# anew, so it comes after the timing view.
+source $::env(FLOW_DIR)/port_slacks.tcl
+set die_area [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+write_port_slacks $::env(VIEW_READBACK_REFERENCE) [list [join [list die \
+  [expr {[$die_area dx] / double($dbu)}] [expr {[$die_area dy] / double($dbu)}]] \t]]
+
 # ABSTRACT
 # The top's database has no supply ports: the bumps land on its M9 straps. So that the SoC
 # sees where VDD and VSS are taken, each net gets a pin of its M9 straps before the abstract
