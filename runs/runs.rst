@@ -603,4 +603,4 @@ Notes on the rows:
 - flat-6 is ``make flat-timing FLAT_SPEF_SOURCE=signoff`` on the copy of flow-6's build, with the engine's parasitics of release-3's sign-off run (copied, since the ECO stage's second run had written the same engine DEF anew) and the top's of so-top-9, in 1 minute 10 seconds: +11.76 ps of setup at SS inside the engines and +9.77 ps of hold at FF, every session passing.
 - so-top-9 is ``signoff run signoff/fve_top.toml -j 6`` with its own folder and without ``--record``, on flow-6's top at commit 6e136af, in 88 minutes beside gates-6 and handoff-4. 29 checks passed, electrical (13 of 13) among them, with DRC clean on 697 windows, LVS, IR drop 1.30% and routing. The record check failed: it compared the run's figures with ``runs/signoff.csv``, written by release-1, and the top's wire length of 655,410 um lies outside the recorded 636,190 um and its tolerance of 12,700 um.
 - ci-3 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 72253d1, in 31 minutes 43 seconds, the only job on the machine; it passed. Its top ECO ends at flow-6's figures (+8.88 ps setup at SS, +17.64 ps hold at FF, cell area 10,482.2 um2, no router violation), and the H-tree layer check passes 23 items. It has no row of its own in the table, since it equals flow-6 and gates-6.
-- rb-1 is ``make handoff-readback-bad NUM_THREADS=2`` at commit 70c1099 on flow-6's build folder (the top's database of handoff-4, by checksum), in 43 seconds beside release-5's flow. It wrote the top's views again, byte for byte handoff-4's, read them back at SS, TT and FF and passed: 264 pins and 510 slacks a corner, the largest difference 1.12 ps at SS, 0.62 ps at TT and 0.65 ps at FF, each at ``scan_out[3]``'s setup. Its bad case, one setup slack of the reference 20 ps better, failed at that port as it should. It has no row in the table, since it builds no layout.
+- rb-1 is ``make handoff-readback-bad NUM_THREADS=2`` at commit 70c1099 (with a change of the CI target, which the hand-off does not use, not yet committed) on flow-6's build folder (the top's database of handoff-4, by checksum), in 43 seconds beside release-5's flow. It wrote the top's views again, byte for byte handoff-4's, read them back at SS, TT and FF and passed: 264 pins and 510 slacks a corner, the largest difference 1.12 ps at SS, 0.62 ps at TT and 0.65 ps at FF, each at ``scan_out[3]``'s setup. Its bad case, one setup slack of the reference 20 ps better, failed at that port as it should. It has no row in the table, since it builds no layout.
