@@ -176,6 +176,9 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+if {$compared == 0} {
+  fail "no slack was compared"
+}
 
 puts [format "read-back %s: %d pins, %d slacks compared, largest difference %.2f ps%s; not compared (exceptions): %s" \
   $corner [dict size $reference] $compared $worst_difference \
