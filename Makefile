@@ -11,7 +11,7 @@ RTL           := $(wildcard rtl/*.sv rtl/*.f)
 KIT_LIBERTY   := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*
 
 .PHONY: all synth-engine synth-top equiv-engine equiv-top bench bench-engine bench-top \
-	test ci ci-verification ci-layout signoff signoff-engine signoff-top signoff-scripts model-test mutants mutants-engine mutants-top gates checks-ci
+	test ci ci-verification ci-bench ci-layout signoff signoff-engine signoff-top signoff-scripts model-test mutants mutants-engine mutants-top gates checks-ci
 
 all: synth-engine synth-top
 
@@ -115,15 +115,24 @@ ci-verification: model-test bench mutants
 ci-layout: flow-ci gates checks-ci equiv-engine equiv-top
 
 # The testbench part reads only the RTL and the layout part only the build's level folders, so
-# the two run side by side, on 6 and 8 threads.
-CI_VERIFICATION_CORES ?= 6
+# they run side by side in three jobs: the top's mutant check, the longest (about 21 minutes, of
+# which its reading, synthesis and filtering steps take about 10 on one thread), on 6 cores; the
+# model's tests, both benches and the engine's mutant check (about 13 minutes on 6 cores) on 4;
+# and the layout part on 8 threads.
+CI_MUTANT_CORES ?= 6
+CI_BENCH_CORES  ?= 4
+
+ci-bench: model-test bench mutants-engine
 
 ci:
 	@mkdir -p $(BUILD_DIR)/logs
 	@status=0; \
-	$(MAKE) ci-verification SIGNOFF_CORES=$(CI_VERIFICATION_CORES) > $(BUILD_DIR)/logs/ci_verification.log 2>&1 & \
-	verification=$$!; \
+	$(MAKE) mutants-top SIGNOFF_CORES=$(CI_MUTANT_CORES) > $(BUILD_DIR)/logs/ci_mutants_top.log 2>&1 & \
+	mutants=$$!; \
+	$(MAKE) ci-bench SIGNOFF_CORES=$(CI_BENCH_CORES) > $(BUILD_DIR)/logs/ci_bench.log 2>&1 & \
+	bench=$$!; \
 	$(MAKE) ci-layout || status=1; \
-	wait $$verification || { status=1; echo "testbench part failed"; }; \
-	cat $(BUILD_DIR)/logs/ci_verification.log; \
+	wait $$bench || { status=1; echo "FAIL: the model tests, benches or engine mutant check"; }; \
+	wait $$mutants || { status=1; echo "FAIL: the top's mutant check"; }; \
+	cat $(BUILD_DIR)/logs/ci_bench.log $(BUILD_DIR)/logs/ci_mutants_top.log; \
 	exit $$status
