@@ -27,7 +27,7 @@ File                                   Content
 
 The timing views are written with the level's functional constraints, without input drivers or derates, and with propagated clocks. The top's SDC has no views mode, so its view session leaves out its ``set_driving_cell`` and ``set_timing_derate`` lines. The SoC applies its own derates to the views. The timing model leaves out the exceptions that name their end points (the clock-domain crossings' bounds), so its arcs there are tighter than the design's.
 
-The hand-off reads the top's views back, one session a corner (``make handoff-readback``). The views session of each corner also writes the routed database's worst setup and hold slack through every signal port, with each data port's delay set to 0 against the ideal edge of its own clock (``pclk`` for the APB ports, ``presetn`` and the last scan chain, ``clk`` for the rest). The read-back then reads the abstract and the timing view alone, as the SoC would: the abstract must be a block of the die's size whose signal pins are the database's ports, with their directions, each with a shape; a stand-in netlist with one ``fve_top`` and every pin on a port of its own must link against the timing view, whose pins must have the same directions; and, with the same port delays and propagated clocks, every port's worst slack must agree with the database's within 2 ps, and a port without a path in one must have none in the other. ``rst_n`` and ``presetn`` are not compared, since their maximum-delay and hold exceptions are not repeated on the stand-in. The stand-in's slacks judge the views only: with zero port delays some outputs read about -200 ps at SS, which the SDC's budgets do not ask for. On flow-6's views the slacks of 264 pins (510 figures a corner) agreed within 1.12 ps at SS, 0.62 ps at TT and 0.65 ps at FF (rb-1). ``make handoff-readback-bad`` gives the read-back a reference with one setup slack 20 ps better, and it fails there.
+The hand-off reads the top's views back, one session a corner (``make handoff-readback``). The views session of each corner also writes the routed database's worst setup and hold slack through every signal port, with each data port's delay set to 0 against the ideal edge of its own clock (``pclk`` for the APB ports, ``presetn`` and the last scan chain, ``clk`` for the rest). The read-back then reads the abstract and the timing view alone, as the SoC would: the abstract must be a block of the die's size whose signal pins are the database's ports, with their directions, each with a shape; a stand-in netlist with one ``fve_top`` and every pin on a port of its own must link against the timing view, whose pins must have the same directions; and, with the same port delays and propagated clocks, every port's worst slack must agree with the database's within 2 ps, and a port without a path in one must have none in the other. ``rst_n`` and ``presetn`` are not compared, since their maximum-delay and hold exceptions are not repeated on the stand-in. The stand-in's slacks judge the views only: with zero port delays some outputs read about -200 ps at SS, which the SDC's budgets do not ask for. On flow-6's views the slacks of 264 pins (510 figures a corner) agreed within 1.12 ps at SS, 0.62 ps at TT and 0.65 ps at FF (rb-1), and the same on release-5's, which are byte for byte flow-6's (handoff-5). ``make handoff-readback-bad`` gives the read-back a reference with one setup slack 20 ps better, and it fails there.
 
 Outline and pins
 ----------------
@@ -62,7 +62,7 @@ Clock
 
 ``clk`` is the only pin of the core clock. Our H-tree takes it from the pin to five taps, and below each tap the level builds its own tree. The Liberty views carry the propagated tree in their arcs, so the SoC balances its clock to the ``clk`` pin and takes the latency from the view.
 
-The table is handoff-3's, on flow-5. handoff-4, on flow-6's top, where the ECO stage moved a gate of the pose output behind ``pose_ready``'s buffer, gave the same taps (2.5 and 5.0 ps), flat insertion (566.9 and 353.8 ps), skew, level means, flat hold (+36.67 and +10.97 ps) and hold buffers; its view rows were not compared line by line.
+The table is handoff-3's, on flow-5. handoff-4, on flow-6's top, where the ECO stage moved a gate of the pose output behind ``pose_ready``'s buffer, gave the same taps (2.5 and 5.0 ps), flat insertion (566.9 and 353.8 ps), skew, level means, flat hold (+36.67 and +10.97 ps) and hold buffers; its view rows were not compared line by line. handoff-5, on release-5's build, wrote a report that differs from handoff-4's only in file paths and session times, and every delivered file but the two GDS files has handoff-4's checksum; the GDS files' bytes differ, and their shapes were not compared.
 
 ===============================================  ===========  ========  ===========  ======
 From ``clk`` (handoff-3)                         SS           TT        FF           Limit

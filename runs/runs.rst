@@ -556,6 +556,17 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - 0 (sign-off)
      - 10,196 (sign-off)
      - ``signoff_release.rst``
+   * - release-5
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels
+     - e75b088 (scripts 470b61c)
+     - engine +4.11 SS, +129.12 FF; top +16.51 SS, +171.37 FF (sign-off)
+     - 0
+     - engine +36.67 SS, +6.21 FF; top +42.31 SS, +9.62 FF
+     - n/a
+     - 0 (router and sign-off)
+     - engine 15,698; top 10,196 (sign-off)
+     - ``signoff_release.rst``, ``signoff.csv``
 
 Notes on the rows:
 
@@ -604,3 +615,5 @@ Notes on the rows:
 - so-top-9 is ``signoff run signoff/fve_top.toml -j 6`` with its own folder and without ``--record``, on flow-6's top at commit 6e136af, in 88 minutes beside gates-6 and handoff-4. 29 checks passed, electrical (13 of 13) among them, with DRC clean on 697 windows, LVS, IR drop 1.30% and routing. The record check failed: it compared the run's figures with ``runs/signoff.csv``, written by release-1, and the top's wire length of 655,410 um lies outside the recorded 636,190 um and its tolerance of 12,700 um.
 - ci-3 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 72253d1, in 31 minutes 43 seconds, the only job on the machine; it passed. Its top ECO ends at flow-6's figures (+8.88 ps setup at SS, +17.64 ps hold at FF, cell area 10,482.2 um2, no router violation), and the H-tree layer check passes 23 items. It has no row of its own in the table, since it equals flow-6 and gates-6.
 - rb-1 is ``make handoff-readback-bad NUM_THREADS=2`` at commit 70c1099 (with a change of the CI target, which the hand-off does not use, not yet committed) on flow-6's build folder (the top's database of handoff-4, by checksum), in 43 seconds beside release-5's flow. It wrote the top's views again, byte for byte handoff-4's, read them back at SS, TT and FF and passed: 264 pins and 510 slacks a corner, the largest difference 1.12 ps at SS, 0.62 ps at TT and 0.65 ps at FF, each at ``scan_out[3]``'s setup. Its bad case, one setup slack of the reference 20 ps better, failed at that port as it should. It has no row in the table, since it builds no layout.
+- release-5 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 470b61c beside the lock's folder, with an empty build folder, in 2 hours 49 minutes, the only job on the machine but for rb-1's 43 seconds and light editing. The flow took about 24 minutes, the engine's sign-off run about 46 and the top's about 98, and the scripts after them about 2. Both levels gave SIGNOFF PASS with ``signoff/pending`` empty and the lock compared: the engine 28 checks, the top 29, electrical (13 of 13) and rtl (with the leaf merge's port-0 registers listed as moved) among them. The flat clock check (taps within 2.3 and 5.0 ps, levels' means 0.6 ps apart, insertion 576.6 and 359.1 ps, skew 54.6 and 49.8 ps), flat timing on the sign-off run's parasitics (+11.76 ps setup at SS, +9.77 ps hold at FF) and every target script passed. Its final DEFs have the checksums of release-3's engine and flow-6's top, and its figures are theirs and so-top-9's. It wrote ``runs/signoff.csv``.
+- handoff-5 is ``make handoff NUM_THREADS=8`` at commit 60909b3 (with the CI target's change not yet committed) on release-5's build folder, read in place through ``HANDOFF_SOURCE``, in 1 minute 22 seconds. The stamps agreed with the files, the read-back of the top's views passed at SS, TT and FF with rb-1's figures and its bad case failed, and the report differs from handoff-4's only in file paths and session times.

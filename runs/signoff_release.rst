@@ -119,3 +119,68 @@ Verdict and the lines that changed from release-3::
     SIGNOFF FAIL fve_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
 The record check compares a run without ``--record`` with ``runs/signoff.csv``, which release-1 wrote; the top's wires have grown by 3.0% since then, with the H-tree held to M6 and M7 and the new ECO stage. Setup is +16.51 ps at SS and +171.37 ps at FF, hold +42.31 ps at SS and +9.62 ps at FF, the port registers within 25.4 ps of the top's mean arrival and the clock skew 30.9 ps. Flat timing on the sign-off parasitics of this run and of release-3's engine (flat-6) passes with +11.76 ps of setup at SS and +9.77 ps of hold at FF.
+
+Release run release-5
+---------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 470b61c beside the lock's folder, with an empty build folder, in 2 hours 49 minutes, the only job on the machine but for one read-back of 43 seconds (rb-1). It rebuilt both levels from the RTL of commit e75b088 to GDS (flow in about 24 minutes), ran the sign-off command in full on the engine (about 46 minutes) and on the top (about 98 minutes), each with ``--record``, and then the clock, target and flat timing scripts. Its final DEFs have the checksums of release-3's engine and flow-6's top. It wrote ``runs/signoff.csv``.
+
+Verdicts::
+
+    SIGNOFF PASS fve_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fve_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Lines of the top's run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 156 s
+            note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+    PASS  rtl          7 of 7 items passed, 717 s
+            note: not a full proof: 107 of 42238 compare points rest on 20000 random cycles (u_meanshift.lane[0].u_lane.product_lh[0][7], ...)
+    PASS  mutants      2 of 2 items passed, 1748 s
+    PASS  electrical   13 of 13 items passed, 3684 s
+    PASS  slack        36 of 36 items passed, 3686 s
+    PASS  drc          3 of 3 items passed, 5008 s
+    PASS  ir           2 of 2 items passed, 5500 s
+    PASS  routing      6 of 6 items passed, 5833 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+The own scripts all passed (the flat clock check on the flow's parasitics, flat timing on the sign-off run's)::
+
+    PASS taps at slow within 2.3 ps (limit 15)
+    PASS levels' means at slow within 0.6 ps (limit 5)
+    PASS insertion at slow 576.6 ps (limit 650)
+    PASS taps at fast within 5.0 ps (limit 15)
+    CLOCK CHECK PASSED
+    SLVT is 11.6% of cells, within the limit of 25%
+    hold buffers are 6.02% of cell area, under the limit of 7%
+    utilization is 62.0% of the die, within the limit of 63%
+    SLVT is 10.2% of cells, within the limit of 25%
+    hold buffers are 1.96% of cell area, under the limit of 7%
+    PASS fve_top_flat_setup_slow_func: 11.76 ps
+    PASS fve_top_flat_hold_fast_func: 9.77 ps
+
+================================  ==========================
+Figure                            release-5
+================================  ==========================
+engine setup SS / FF              +4.11 / +129.12 ps
+engine hold SS / FF               +36.67 / +6.21 ps
+engine IR drop, power             0.92%, 172.2 mW
+engine mutants                    28 of 30, 17 of 20
+top setup SS / FF                 +16.51 / +171.37 ps
+top hold SS / FF                  +42.31 / +9.62 ps
+top port skew, clock skew         25.4 ps, 30.9 ps (sign-off)
+top IR drop, power                1.30%, 760.0 mW
+top mutants                       28 of 30, 18 of 20
+top wire length                   655,410 um
+taps SS / FF                      2.3 / 5.0 ps
+levels' means at SS               top 540.3 ps, engines 540.9 ps
+insertion SS / FF                 576.6 / 359.1 ps
+skew SS / FF (flat)               54.6 / 49.8 ps
+flat setup SS / hold FF           +11.76 / +9.77 ps
+SLVT engine / top                 11.6% / 10.2%
+hold buffers engine / top         6.02% / 1.96%
+================================  ==========================
+
+The drop and power figures are estimates, since the SRAMs have typical-only models. The top's ``rtl`` check rests on random cycles for 107 of its 42,238 compare points, and passes with the leaf merge's port-0 registers listed under ``[[retimed]]``; the equivalence checker proves the routed top equal to its RTL (CI's ``make equiv-top``). The survivors of both mutant checks are those listed in ``runs/mutant_survivors.rst``. Not run in release-5: the protocol models (``make model``, outside CI and sign-off).
