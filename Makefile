@@ -115,10 +115,10 @@ ci-verification: model-test bench mutants
 ci-layout: flow-ci gates checks-ci equiv-engine equiv-top
 
 # The testbench part reads only the RTL and the layout part only the build's level folders, so
-# they run side by side in three jobs: the top's mutant check, the longest (about 21 minutes, of
-# which its reading, synthesis and filtering steps take about 10 on one thread), on 6 cores; the
-# model's tests, both benches and the engine's mutant check (about 13 minutes on 6 cores) on 4;
-# and the layout part on 8 threads.
+# they run side by side in three jobs: the top's mutant check, the longest (1,113 s in run ci-4,
+# of which its reading, synthesis and filtering steps take about 10 minutes on one thread), on 6
+# cores; the model's tests, both benches and the engine's mutant check (about 10 minutes in ci-4)
+# on 4; and the layout part on 8 threads.
 CI_MUTANT_CORES ?= 6
 CI_BENCH_CORES  ?= 4
 

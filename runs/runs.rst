@@ -617,3 +617,4 @@ Notes on the rows:
 - rb-1 is ``make handoff-readback-bad NUM_THREADS=2`` at commit 70c1099 (with a change of the CI target, which the hand-off does not use, not yet committed) on flow-6's build folder (the top's database of handoff-4, by checksum), in 43 seconds beside release-5's flow. It wrote the top's views again, byte for byte handoff-4's, read them back at SS, TT and FF and passed: 264 pins and 510 slacks a corner, the largest difference 1.12 ps at SS, 0.62 ps at TT and 0.65 ps at FF, each at ``scan_out[3]``'s setup. Its bad case, one setup slack of the reference 20 ps better, failed at that port as it should. It has no row in the table, since it builds no layout.
 - release-5 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 470b61c beside the lock's folder, with an empty build folder, in 2 hours 49 minutes, the only job on the machine but for rb-1's 43 seconds and light editing. The flow took about 24 minutes, the engine's sign-off run about 46 and the top's about 98, and the scripts after them about 2. Both levels gave SIGNOFF PASS with ``signoff/pending`` empty and the lock compared: the engine 28 checks, the top 29, electrical (13 of 13) and rtl (with the leaf merge's port-0 registers listed as moved) among them. The flat clock check (taps within 2.3 and 5.0 ps, levels' means 0.6 ps apart, insertion 576.6 and 359.1 ps, skew 54.6 and 49.8 ps), flat timing on the sign-off run's parasitics (+11.76 ps setup at SS, +9.77 ps hold at FF) and every target script passed. Its final DEFs have the checksums of release-3's engine and flow-6's top, and its figures are theirs and so-top-9's. It wrote ``runs/signoff.csv``.
 - handoff-5 is ``make handoff NUM_THREADS=8`` at commit 60909b3 (with the CI target's change not yet committed) on release-5's build folder, read in place through ``HANDOFF_SOURCE``, in 1 minute 22 seconds. The stamps agreed with the files, the read-back of the top's views passed at SS, TT and FF with rb-1's figures and its bad case failed, and the report differs from handoff-4's only in file paths and session times.
+- ci-4 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 71788f7, with CI's testbench part split into two jobs (the top's mutant check on 6 cores, the model tests, benches and the engine's mutant check on 4) beside the layout part, in 18 minutes 39 seconds, the only job on the machine; it passed. The top's mutant check, the longest job, took 1,113 s; the other testbench job ended after about 10 minutes. Its top ECO ends at release-5's figures (+8.88 ps setup at SS, +17.64 ps hold at FF, cell area 10,482.2 um2, no router violation), the H-tree layer check passes 23 items, and the survivors of both mutant checks are release-5's. It has no row of its own in the table, since its layout equals release-5's.
