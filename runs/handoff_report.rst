@@ -167,3 +167,18 @@ handoff-4
     setup flat wns 172.26                            (FF, functional)
 
 Hold buffers take 6.02% of the engine's cell area and 1.96% of the top's. The views' own rows were not compared with handoff-3's line by line.
+
+handoff-5
+---------
+
+``make handoff NUM_THREADS=8`` at commit 60909b3 on release-5's build folder, read in place through ``HANDOFF_SOURCE``, in 1 minute 22 seconds. The stamps agreed with the files. The report differs from handoff-4's only in file paths and session times, and every delivered file but the two GDS files has handoff-4's checksum. The new read-back of the top's views (``doc/integration.rst``, section "Hand-off files") passed at each corner, and its bad case failed::
+
+    read-back SS: 264 pins, 510 slacks compared, largest difference 1.12 ps, setup through scan_out[3] (view -199.491027 ps, database -198.373474 ps); not compared (exceptions): rst_n, presetn
+    read-back SS: PASS
+    read-back TT: 264 pins, 510 slacks compared, largest difference 0.62 ps, setup through scan_out[3] (view 43.803588 ps, database 44.427795 ps); not compared (exceptions): rst_n, presetn
+    read-back TT: PASS
+    read-back FF: 264 pins, 510 slacks compared, largest difference 0.65 ps, setup through scan_out[3] (view 178.645263 ps, database 179.296936 ps); not compared (exceptions): rst_n, presetn
+    read-back FF: PASS
+    read-back: bad case failed as expected
+
+The slacks are those of the stand-in's zero port delays, not of the SDC's budgets.
