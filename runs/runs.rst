@@ -618,3 +618,4 @@ Notes on the rows:
 - release-5 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit 470b61c beside the lock's folder, with an empty build folder, in 2 hours 49 minutes, the only job on the machine but for rb-1's 43 seconds and light editing. The flow took about 24 minutes, the engine's sign-off run about 46 and the top's about 98, and the scripts after them about 2. Both levels gave SIGNOFF PASS with ``signoff/pending`` empty and the lock compared: the engine 28 checks, the top 29, electrical (13 of 13) and rtl (with the leaf merge's port-0 registers listed as moved) among them. The flat clock check (taps within 2.3 and 5.0 ps, levels' means 0.6 ps apart, insertion 576.6 and 359.1 ps, skew 54.6 and 49.8 ps), flat timing on the sign-off run's parasitics (+11.76 ps setup at SS, +9.77 ps hold at FF) and every target script passed. Its final DEFs have the checksums of release-3's engine and flow-6's top, and its figures are theirs and so-top-9's. It wrote ``runs/signoff.csv``.
 - handoff-5 is ``make handoff NUM_THREADS=8`` at commit 60909b3 (with the CI target's change not yet committed) on release-5's build folder, read in place through ``HANDOFF_SOURCE``, in 1 minute 22 seconds. The stamps agreed with the files, the read-back of the top's views passed at SS, TT and FF with rb-1's figures and its bad case failed, and the report differs from handoff-4's only in file paths and session times.
 - ci-4 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 71788f7, with CI's testbench part split into two jobs (the top's mutant check on 6 cores, the model tests, benches and the engine's mutant check on 4) beside the layout part, in 18 minutes 39 seconds, the only job on the machine; it passed. The top's mutant check, the longest job, took 1,113 s; the other testbench job ended after about 10 minutes. Its top ECO ends at release-5's figures (+8.88 ps setup at SS, +17.64 ps hold at FF, cell area 10,482.2 um2, no router violation), the H-tree layer check passes 23 items, and the survivors of both mutant checks are release-5's. It has no row of its own in the table, since its layout equals release-5's.
+- rtl-probe-1 is ``signoff run --only rtl -j 4`` with its own folder on release-5's top, from an uncommitted copy of ``signoff/fve_top.toml`` without the ``[[retimed]]`` entry, in 6 minutes 17 seconds. It failed as release-2 did: 13 of 13,525 registers, ``check_equal[0][1]`` and ``[0][2]`` of the leaf merge different, its ``leaf_credit[0]``, ``owed[0]``, ``store_count[0]`` and ``store_wptr[0]`` without a partner, and ``check_equal[0][3]`` only in the final netlist; outputs, clocks, resets and macro inputs all proved equal. The RTL declares ``check_equal`` with bits 3 to 1. The final netlist names its registers by those bits, while the check's reading of the RTL, rerun by hand from the script in its folder, names the same bits 0 to 2. Why ports 1 to 3 pair under the same naming was not found.
