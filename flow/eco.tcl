@@ -12,6 +12,11 @@ if {[info exists ::env(PNR_SETTINGS)]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set level $::env(LEVEL_DIR)
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/htree_nets.tcl
+set tree {}
+if {[info exists ::env(ENGINE_PATTERN)]} {
+  set tree [htree_nets]
+}
 set summary_file $::env(REPORT_DIR)/eco_summary.rpt
 set summary [open $summary_file w]
 
@@ -72,9 +77,14 @@ proc changed_nets {cells_before nets_before} {
   dict values $changed
 }
 
+# The H-tree's wires are never taken up: a violation on them stays in the router's report.
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
+    if {$net in $::tree} {
+      puts $::summary "  H-tree net [$net getName] kept as it was routed"
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -223,6 +233,7 @@ proc route_changes {cells_before nets_before} {
   # round did not touch; that net's wire is then taken up as well and the route started again.
   set options [list -output_drc $::env(REPORT_DIR)/route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+  hold_nets $::tree
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$options} message]} break
     set stuck [nets_in_message $message]
@@ -232,6 +243,7 @@ proc route_changes {cells_before nets_before} {
     puts $::summary "  route $attempt stopped on a pin without access, wires taken up again: [lmap net $stuck {$net getName}]"
     destroy_wires $stuck
   }
+  release_nets $::tree
 }
 
 # Loads that share an input port's net with the port's buffer are moved behind that buffer, so

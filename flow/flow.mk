@@ -24,8 +24,9 @@ FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,lef.tcl libraries.tcl floorplan.tc
 PLACE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,lef.tcl libraries.tcl global_place.tcl detail_place.tcl layout.py scan.py)
 CTS_SCRIPTS       := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl repair.tcl cts.tcl clock_sinks.tcl)
 HTREE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,htree.tcl htree_balance.tcl htree_taps.tcl)
-ROUTE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl repair.tcl route.tcl finish.tcl)
-ECO_SCRIPTS       := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl repair.tcl eco.tcl finish.tcl)
+HTREE_ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl htree_taps.tcl htree_nets.tcl htree_route.tcl)
+ROUTE_SCRIPTS     := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl repair.tcl htree_nets.tcl route.tcl finish.tcl)
+ECO_SCRIPTS       := $(addprefix $(FLOW_DIR)/,kit.tcl corners.tcl repair.tcl htree_nets.tcl eco.tcl finish.tcl)
 VIEW_SCRIPTS      := $(addprefix $(FLOW_DIR)/,kit.tcl views.tcl)
 
 # MACRO VIEWS
@@ -65,8 +66,9 @@ endef
 
 .PHONY: FORCE floorplan-engine place-engine floorplan-top place-top early-engine early-top \
 	check-floorplan-engine check-floorplan-top check-floorplan-bad picture-engine picture-top picture-top-routed flow-ci \
-	cts-engine route-engine views-engine gds-engine cts-top route-top gds-top \
-	check-route-engine check-route-top check-clock check-clock-bad check-htree-top check-htree-bad flow-all
+	cts-engine route-engine views-engine gds-engine cts-top htree-route-top route-top gds-top \
+	check-route-engine check-route-top check-clock check-clock-bad check-htree-top check-htree-bad \
+	check-htree-wires check-htree-wires-bad flow-all
 FORCE:
 
 # ENGINE FLOORPLAN
@@ -173,13 +175,25 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.inputs
 
 cts-top: $(TOP_DIR)/cts.odb
 
+# TOP H-TREE ROUTE
+# The tree's nets, from clk to the taps' inputs, are routed alone before the signals, and the
+# later stages keep their wires.
+$(TOP_DIR)/htree_route.inputs: $(TOP_DIR)/cts.odb $(TOP_SDC) $(MACRO_VIEWS) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env \
+		$(HTREE_ROUTE_SCRIPTS) $(PNR_TOP_SETTINGS) FORCE
+	$(stamp)
+
+$(TOP_DIR)/htree_route.odb $(TOP_DIR)/htree_route.def &: $(TOP_DIR)/htree_route.inputs
+	$(call step,fve_top,4_htree_route,$(PNR) $(FLOW_DIR)/htree_route.tcl)
+
+htree-route-top: $(TOP_DIR)/htree_route.odb
+
 # TOP ROUTING
-$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(TOP_SDC) $(MACRO_VIEWS) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env $(ROUTE_SCRIPTS) \
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/htree_route.odb $(TOP_SDC) $(MACRO_VIEWS) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env $(ROUTE_SCRIPTS) \
 		$(FLOW_DIR)/htree_taps.tcl $(FLOW_DIR)/htree_trim.tcl $(PNR_TOP_SETTINGS) FORCE
 	$(stamp)
 
 $(TOP_DIR)/5_3_detail_route.odb: $(TOP_DIR)/route.inputs
-	$(call step,fve_top,5_1_route,$(PNR) $(FLOW_DIR)/route.tcl)
+	$(call step,fve_top,5_1_route,ROUTE_DATABASE=$(TOP_DIR)/htree_route.odb $(PNR) $(FLOW_DIR)/route.tcl)
 
 $(TOP_DIR)/eco.inputs: $(TOP_DIR)/5_3_detail_route.odb $(TOP_SDC) $(MACRO_VIEWS) $(ENGINE_VIEWS) $(FLOW_DIR)/fve_top.env \
 		$(ECO_SCRIPTS) $(FLOW_DIR)/htree_taps.tcl $(FLOW_DIR)/htree_trim.tcl $(PNR_TOP_SETTINGS) FORCE
@@ -271,6 +285,25 @@ check-htree-bad:
 	done
 	@echo "bad case failed as expected"
 
+# H-TREE WIRES
+# The tree's wires in the final DEF against those of its own route: shapes, layers, widths and
+# vias, net by net, and the places of its buffers.
+check-htree-wires: $(TOP_DIR)/final.def $(TOP_DIR)/htree_route.def
+	python3 scripts/check_htree_wires.py $(TOP_DIR)/htree_route.def $< > $(TOP_DIR)/reports/htree_wires.rpt 2>&1 \
+		|| { tail -n 40 $(TOP_DIR)/reports/htree_wires.rpt; exit 1; }
+	@cat $(TOP_DIR)/reports/htree_wires.rpt
+
+# The bad case must fail, and fail for the reasons listed beside it.
+check-htree-wires-bad:
+	@mkdir -p $(BUILD_DIR)/tests
+	! python3 scripts/check_htree_wires.py tests/cases/htree/wires_reference.def tests/cases/htree/wires_moved.def \
+		> $(BUILD_DIR)/tests/wires_moved.log 2>&1
+	@cat $(BUILD_DIR)/tests/wires_moved.log
+	@grep -v '^#' tests/cases/htree/wires_moved.expected | while read -r line; do \
+		grep -qF -- "$$line" $(BUILD_DIR)/tests/wires_moved.log || { echo "missing failure: $$line"; exit 1; }; \
+	done
+	@echo "bad case failed as expected"
+
 # EARLY SIGN-OFF ON THE PLACED LEVELS
 early-engine: $(ENGINE_DIR)/place.def
 	signoff run signoff/fve_engine.toml --early $<
@@ -279,8 +312,9 @@ early-top: $(TOP_DIR)/place.def
 	signoff run signoff/fve_top.toml --early $<
 
 # Everything of the layout that CI runs, in the order that fails soonest.
-flow-ci: check-floorplan-bad check-clock-bad check-htree-bad place-engine check-floorplan-engine early-engine route-engine \
-	check-route-engine views-engine place-top check-floorplan-top early-top route-top check-route-top check-htree-top check-clock
+flow-ci: check-floorplan-bad check-clock-bad check-htree-bad check-htree-wires-bad place-engine check-floorplan-engine \
+	early-engine route-engine check-route-engine views-engine place-top check-floorplan-top early-top route-top \
+	check-route-top check-htree-top check-htree-wires check-clock
 
 # Both levels to GDS, with every check of the layout.
 flow-all: flow-ci gds-engine gds-top

@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/repair.tcl
-read_db $::env(LEVEL_DIR)/cts.odb
+# The top starts from the tree's own route, other levels from the clock tree.
+if {[info exists ::env(ROUTE_DATABASE)]} {
+  read_db $::env(ROUTE_DATABASE)
+} else {
+  read_db $::env(LEVEL_DIR)/cts.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -11,6 +16,11 @@ if {[info exists ::env(PNR_SETTINGS)]} {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set level $::env(LEVEL_DIR)
+source $::env(FLOW_DIR)/htree_nets.tcl
+set tree {}
+if {[info exists ::env(ENGINE_PATTERN)]} {
+  set tree [htree_nets]
+}
 set summary_file $::env(REPORT_DIR)/route_summary.rpt
 set summary [open $summary_file w]
 
@@ -22,13 +32,7 @@ timing_summary "global route"
 write_db $level/5_1_global_route.odb
 
 # TIMING REPAIR ON GLOBAL ROUTES
-# At the top, the H-tree's junctions are sized again on the global routes first, since the sizes
-# chosen at placement rest on estimated wires.
 global_route -start_incremental
-if {[info exists ::env(ENGINE_PATTERN)]} {
-  source $::env(FLOW_DIR)/htree_taps.tcl
-  puts $summary [format "H-tree taps within %.1f ps on global routes, after sizing" [size_taps -global_routing]]
-}
 repair_design
 repair_setup_and_hold $::env(SETUP_MARGIN) 0
 detailed_placement
@@ -43,8 +47,11 @@ set antennas [check_antennas]
 puts $summary "\nantenna violations after global route: $antennas"
 
 # DETAILED ROUTE
+# The H-tree keeps the wires of its own route.
+hold_nets $tree
 detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+release_nets $tree
 write_db $level/5_3_detail_route.odb
 
 # A level with an ECO stage is finished there, on the repaired database.
