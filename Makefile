@@ -11,7 +11,8 @@ RTL           := $(wildcard rtl/*.sv rtl/*.f)
 KIT_LIBERTY   := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*
 
 .PHONY: all synth-engine synth-top equiv-engine equiv-top bench bench-engine bench-top \
-	test ci ci-verification ci-bench ci-layout signoff signoff-engine signoff-top signoff-scripts model-test mutants mutants-engine mutants-top gates checks-ci
+	test ci ci-verification ci-bench ci-layout signoff signoff-engine signoff-top signoff-scripts \
+	release release-engine release-top model-test mutants mutants-engine mutants-top gates checks-ci
 
 all: synth-engine synth-top
 
@@ -82,6 +83,25 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+# RELEASE
+# The release bars: the same clean rebuild, judged with --release and without --record, so that
+# nothing may be open and the record check compares the rebuilt figures with runs/signoff.csv.
+# A change that moves those figures is first renewed by make signoff and its file committed.
+release-engine: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds
+	$(SIGNOFF) run signoff/fve_engine.toml -j $(SIGNOFF_CORES) --release
+
+release-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+	$(SIGNOFF) run signoff/fve_top.toml -j $(SIGNOFF_CORES) --release
+
+release:
+	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS)) $(BUILD_DIR)/signoff/fve_engine $(BUILD_DIR)/signoff/fve_top
+	$(MAKE) flow-all
+	status=0; \
+	$(MAKE) release-engine || status=1; \
+	$(MAKE) release-top || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
