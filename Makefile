@@ -3,6 +3,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
 include flow/handoff.mk
+include scripts/ir_flat.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= $(NUM_THREADS)
@@ -72,8 +73,10 @@ signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 	$(SIGNOFF) run signoff/fve_top.toml -j $(SIGNOFF_CORES) --record
 
 # The project's own checks of what the command does not measure, on the sign-off run's parasitics
+# and powers
 signoff-scripts: check-clock targets-engine targets-top
 	$(MAKE) flat-timing FLAT_SPEF_SOURCE=signoff
+	$(MAKE) ir-flat ir-flat-bad
 
 # Everything from a clean checkout, to GDS and the sign-off verdict of both levels. The engine
 # is judged before the top, and every step runs before the target fails.
