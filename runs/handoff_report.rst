@@ -182,3 +182,84 @@ handoff-5
     read-back: bad case failed as expected
 
 The slacks are those of the stand-in's zero port delays, not of the SDC's budgets.
+
+handoff-6
+---------
+
+``make handoff NUM_THREADS=8`` at commit c91ea6c on release-6's build folder, in 71 seconds. This is the hand-off of release 1.2. The stamps agreed with the files, and ``SOURCE`` names the build and the commit with no change left uncommitted. The engine is release-5's, and the top is the new one whose H-tree is routed in a stage of its own (integration notes, section "Routing the H-tree"). The top's final DEF has the checksum of htree-3's, as its trim stage printed it in both runs.
+
+The run wrote the same files as handoff-5: both levels' databases, DEF, GDS, netlists and SPEF, the engine's abstract and timing views, the top's abstract (54 M9 straps on each supply) with its timing views and latencies at SS, TT and FF (509.6, 381.6 and 310.5 ps), the engine's port budgets (16 ports, both modes), the report from four flat sessions (8.9 to 9.9 s each) and ``SHA256SUMS`` over 29 files. Logs are in ``build/handoff/logs``.
+
+Against handoff-5, every engine file has the same checksum but its GDS, whose 1,632 differing bytes all lie in the date fields of the library and structure headers (272 records, found by a walk over the file's records). The top's constraints and abstract keep their checksums. Its database, DEF, GDS, netlist, SPEF, timing views, latencies and report differ, since its layout changed.
+
+The read-back passed at each corner, and its bad case failed at the port whose reference it moves::
+
+    read-back SS: 264 pins, 510 slacks compared, largest difference 1.13 ps, setup through scan_out[3] (view -189.895874 ps, database -188.768981 ps); not compared (exceptions): rst_n, presetn
+    read-back SS: PASS
+    read-back TT: 264 pins, 510 slacks compared, largest difference 0.63 ps, hold through scan_out[11] (view 635.964355 ps, database 636.597290 ps); not compared (exceptions): rst_n, presetn
+    read-back TT: PASS
+    read-back FF: 264 pins, 510 slacks compared, largest difference 0.65 ps, setup through scan_out[3] (view 185.078308 ps, database 185.730682 ps); not compared (exceptions): rst_n, presetn
+    read-back FF: PASS
+    FAIL read-back SS: setup through depth_data[5]: view 992.900024 ps, database 1012.9 ps
+    read-back: bad case failed as expected
+
+Excerpt of ``fve_top_clock_hold.rpt``, SS, functional mode::
+
+    arrival htree_tap_engine0/Y        236.6
+    arrival htree_tap_engine1/Y        233.9
+    arrival htree_tap_engine2/Y        236.6
+    arrival htree_tap_engine3/Y        233.6
+    arrival htree_tap_spine/Y          237.6
+    arrival htree_root/Y               148.2
+    taps spread 3.9
+    sinks fve_top    count  13465 min   515.5 mean   522.8 max   557.0
+    sinks u_engine0  count  24088 min   505.5 mean   522.6 max   558.1
+    sinks u_engine1  count  24088 min   502.7 mean   519.9 max   555.4
+    flat from clk: insertion 558.1 skew 55.8
+    own u_engine0  from its clk pin (237.1 at u_engine0/clkbuf_0_clk/A): insertion 321.0 skew 52.6
+    hold flat wns 36.67
+    hold boundary leaf out 68.97 from u_engine3/u_leaf_tx.leaf_data[41]$_SDFF_PP0_/QN to u_leaf_merge.port_data[3][41]$_DFF_P_/D
+    setup flat wns 4.47
+
+FF, functional mode::
+
+    taps spread 3.1
+    sinks fve_top    count  13465 min   310.8 mean   316.5 max   348.7
+    sinks u_engine0  count  24088 min   298.5 mean   313.2 max   337.3
+    sinks u_engine1  count  24088 min   300.4 mean   315.1 max   339.2
+    flat from clk: insertion 348.7 skew 50.2
+    hold flat wns 10.97
+    hold fve_top 17.70 from u_vote_agg.update[3].u_update.best_key[11]$_DFFE_PP_/QN to u_vote_agg.update[0].u_update.w_key[9]$_DFFE_PP_/SI
+    hold u_engine0 10.97 from u_engine0/g_lane[2].u_lane.g_quarter[3].u_quarter.q[23]$_DFF_P_/QN to u_engine0/g_lane[2].u_lane.u_leaf_ram.u_ram/wd_in[119]
+    hold boundary leaf out 28.49 from u_engine3/u_leaf_tx.leaf_data[41]$_SDFF_PP0_/QN to u_leaf_merge.port_data[3][41]$_DFF_P_/D
+    hold buffers are 6.02% of cell area, under the limit of 7%     (engine)
+    hold buffers are 1.94% of cell area, under the limit of 7%     (top)
+
+=====================================================  =====================  =====================
+Figure (ps)                                            handoff-5              handoff-6
+=====================================================  =====================  =====================
+tap spread, SS / FF                                    2.5 / 5.0              3.9 / 3.1
+root arrival, SS / FF                                  150.0 / 82.3           148.2 / 82.0
+tap arrivals, SS                                       244.7 to 247.2         233.6 to 237.6
+tap arrivals, FF                                       141.6 to 146.7         136.2 to 139.3
+mean arrival at SS, top / u_engine0 / u_engine1        530.9 / 530.8 / 530.9  522.8 / 522.6 / 519.9
+insertion delay, flat, SS / FF                         566.9 / 353.8          558.1 / 348.7
+skew, flat, SS / FF                                    53.4 / 49.9            55.8 / 50.2
+top's own tree skew, SS / FF                           43.8 / 38.9            41.6 / 37.9
+engine's insertion from its clk pin, SS / FF           321.0 / 200.6          321.0 / 200.6
+setup WNS, flat, SS, functional                        +4.47                  +4.47
+hold WNS, flat, SS / FF                                +36.67 / +10.97        +36.67 / +10.97
+top's own worst hold, SS / FF                          +42.76 / +17.64        +42.82 / +17.70
+leaf record out, hold, SS / FF                         +72.50 / +31.19        +68.97 / +28.49
+mean arrival at the top's registers, view, SS/TT/FF    517.5 / 386.9 / 314.4  509.6 / 381.6 / 310.5
+hold buffers, engine / top                             6.02% / 1.96%          6.02% / 1.94%
+read-back, largest difference, SS / TT / FF            1.12 / 0.62 / 0.65     1.13 / 0.63 / 0.65
+=====================================================  =====================  =====================
+
+The engine's own figures did not move: its insertion and skew from its ``clk`` pin, the hold and setup ends inside its copies, and its hold buffers. Every change is the top's. The taps come 8 to 11 ps earlier at SS and 4 to 9 ps earlier at FF, while the root moved by less than 2 ps. The routed root net is 521.0 um long against 582.6 um in flow-6's top, which handoff-5 delivered. The junctions keep the sizes that the tree's own route gave them (``BUFx6f`` in the west, ``BUFx12f`` in the east), and at FF the eastern taps now come about 2 ps after the western ones, where handoff-5 had 5 ps. The top's tree is still padded to the engine's delay, so the levels' means stay together at SS while the whole clock arrives 8 to 11 ps earlier. The boundary hold figures moved by up to 14 ps either way, and all stay above 28 ps. Shift mode gave the same hold as functional mode at both corners.
+
+Not checked:
+
+- The top's GDS was compared with nothing here. Its bytes differ from handoff-5's because the layout changed. Its checksum is the one that the top's sign-off report in release-6 lists for its GDS input, so it is the file that passed the sign-off DRC and LVS checks there.
+- No stamp covers the top's database and SPEF or either level's netlist. The two netlists and the two DEF files have the checksums that the router printed when it wrote them (the engine's ECO stage and the top's trim stage). The top's database and SPEF were not compared with anything.
+- The views' rows were not compared with handoff-5's line by line. The read-back compares them with the routed database only.

@@ -568,6 +568,18 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - engine 15,698; top 10,196 (sign-off)
      - ``signoff_release.rst``, ``signoff.csv``
 
+   * - release-6
+     - both
+     - make release from a clean checkout: SIGNOFF PASS at both levels under --release
+     - e75b088 (scripts c91ea6c)
+     - engine +4.11 SS, +129.12 FF; top +11.88 SS, +169.11 FF (sign-off)
+     - 0
+     - engine +36.67 SS, +6.21 FF; top +42.16 SS, +13.85 FF
+     - n/a
+     - 0 (router and sign-off)
+     - engine 15,698; top 10,243 (sign-off)
+     - ``signoff_release.rst``
+
 Notes on the rows:
 
 - trial-1 placed the first trial netlists with ``repair_design`` only and no timing repair. The worst paths were deep logic and fan-out inside the lanes and from the crossbar into them.
@@ -619,3 +631,10 @@ Notes on the rows:
 - handoff-5 is ``make handoff NUM_THREADS=8`` at commit 60909b3 (with the CI target's change not yet committed) on release-5's build folder, read in place through ``HANDOFF_SOURCE``, in 1 minute 22 seconds. The stamps agreed with the files, the read-back of the top's views passed at SS, TT and FF with rb-1's figures and its bad case failed, and the report differs from handoff-4's only in file paths and session times.
 - ci-4 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 71788f7, with CI's testbench part split into two jobs (the top's mutant check on 6 cores, the model tests, benches and the engine's mutant check on 4) beside the layout part, in 18 minutes 39 seconds, the only job on the machine; it passed. The top's mutant check, the longest job, took 1,113 s; the other testbench job ended after about 10 minutes. Its top ECO ends at release-5's figures (+8.88 ps setup at SS, +17.64 ps hold at FF, cell area 10,482.2 um2, no router violation), the H-tree layer check passes 23 items, and the survivors of both mutant checks are release-5's. It has no row of its own in the table, since its layout equals release-5's.
 - rtl-probe-1 is ``signoff run --only rtl -j 4`` with its own folder on release-5's top, from an uncommitted copy of ``signoff/fve_top.toml`` without the ``[[retimed]]`` entry, in 6 minutes 17 seconds. It failed as release-2 did: 13 of 13,525 registers, ``check_equal[0][1]`` and ``[0][2]`` of the leaf merge different, its ``leaf_credit[0]``, ``owed[0]``, ``store_count[0]`` and ``store_wptr[0]`` without a partner, and ``check_equal[0][3]`` only in the final netlist; outputs, clocks, resets and macro inputs all proved equal. The RTL declares ``check_equal`` with bits 3 to 1. The final netlist names its registers by those bits, while the check's reading of the RTL, rerun by hand from the script in its folder, names the same bits 0 to 2. Why ports 1 to 3 pair under the same naming was not found.
+- htree-1 and htree-2 are tries at a route of the top's H-tree ahead of the signals, on a copy of flow-6's clock tree database, 6 threads each. In htree-1 the global route took only the tree's 7 nets, but the detailed route then routed all 65,265 nets, and the root net left M6 and M7 near x 302 um. In htree-2 the tree was routed alone (996 um, no violation) and the signal route kept its wires as plain routed wires under a don't-touch: it ended with no violation, but it replaced 12 shapes of the east junction's net at the way into ``htree_tap_engine3/A`` by others 0.036 to 0.048 um away. Neither has a row, since neither kept the tree.
+- htree-3 is the top's flow of commit 5a63b42 from flow-6's clock tree database: the tree's own route (19 s, no violation, taps within 3.6 ps on its global routes after sizing), then the signal route and the ECO stage with the tree's nets held as special nets in each detailed route. The tree's wires in the final DEF equal those of its own route (``make check-htree-wires``, 10 items), the layer check passes 23 items, the router left no violation, and the flat clock check passed with the taps within 3.8 ps at SS and 3.1 ps at FF, levels' means 0.9 ps apart, insertion 568.6 and 354.1 ps and skew 57.6 and 50.2 ps. The root net is 521.0 um long against 582.6 um in flow-6, and the spine junction is a ``BUFx16f`` (``BUFx8`` before). The ECO took setup at SS from +18.57 to +2.19 ps by the flow's extraction, as its hold repair did in flow-6 (+15.47 to +8.88 ps); the worst end is ``depth_eof`` into ``u_depth_in.ready_q``. ``signoff run signoff/fve_top.toml --only slack,electrical -j 4`` on that top (htree-slack, 23 minutes) passed 36 slack items with +11.88 ps of setup and +13.85 ps of hold, and electrical 13 of 13. The engine's databases were unchanged.
+- release-6 is ``make release NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit c91ea6c beside the lock's folder, with an empty build folder, in 2 hours 20 minutes 26 seconds, beside proof jobs of up to four threads. The flow took about 20 minutes, the engine's sign-off run about 37 and the top's about 82, and the scripts after them about 1. Both levels gave SIGNOFF PASS under ``--release`` with ``signoff/pending`` empty and the lock compared, the engine 29 checks and the top 30, with ``record`` passing against release-5's ``runs/signoff.csv`` at both (23 and 20 figures). The flat clock check (taps within 3.8 and 3.1 ps, levels' means 0.9 ps apart, insertion 568.6 and 354.1 ps, skew 57.6 and 50.2 ps), flat timing on the sign-off run's parasitics (+3.44 ps setup at SS on ``depth_eof`` into ``u_depth_in.ready_q``, +9.85 ps hold at FF) and every target script passed. Its engine databases equal release-5's and its top's final DEF equals htree-3's by checksum.
+- handoff-6 is ``make handoff NUM_THREADS=8`` at commit c91ea6c on release-6's build, in 71 seconds. The stamps agreed with the files, the read-back of the top's views passed at SS, TT and FF and its bad case failed (``runs/handoff_report.rst``).
+- irf-1 to irf-7 are the flat static drop script's runs on flow-6's top and release-5's engine, and irf-8 is ``make ir-flat ir-flat-bad`` with ``IR_FLAT_RUN=irf-8`` on release-6's build and its sign-off runs' powers, in about 4 minutes on two threads: 15.38 mV (2.20%) on VDD and 14.20 mV (2.03%) on VSS at the worst engine cell, 9.68 mV (1.38%) and 9.35 mV (1.34%) at the top's, and both bad cases failed (``runs/ir_flat.rst``).
+- rel-1 is ``python3 scripts/mutant_relations.py`` on the frozen RTL, one proof at a time beside other jobs, in 25 minutes 36 seconds: the relation proofs of engine survivors 92 and 5 and top survivor 15 passed, and the four bad inputs ended with counterexamples (``runs/mutant_relations.rst``). It has no row, since it builds no layout.
+- ci-5 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 9c23f79, in 18 minutes 26 seconds, the only job on the machine but for proof jobs of up to four threads; it passed. Its top was routed with the tree's own stage, the tree's wires in its final DEF equal those of that stage (10 items), and the wire check's bad case failed as it should. Its top's final DEF has release-6's checksum, and its ECO ends at +2.19 ps setup at SS and +17.70 ps hold at FF by the flow's extraction. It has no row of its own in the table, since its layout equals release-6's.

@@ -184,3 +184,70 @@ hold buffers engine / top         6.02% / 1.96%
 ================================  ==========================
 
 The drop and power figures are estimates, since the SRAMs have typical-only models. The top's ``rtl`` check rests on random cycles for 107 of its 42,238 compare points, and passes with the leaf merge's port-0 registers listed under ``[[retimed]]``; the equivalence checker proves the routed top equal to its RTL (CI's ``make equiv-top``). The survivors of both mutant checks are those listed in ``runs/mutant_survivors.rst``. Not run in release-5: the protocol models (``make model``, outside CI and sign-off).
+
+Release run release-6
+---------------------
+
+``make release NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit c91ea6c beside the lock's folder, with an empty build folder, in 2 hours 20 minutes 26 seconds (8,426 s). Proof jobs of up to four threads and, for its first 20 minutes, a drop analysis of two shared the machine. It rebuilt both levels from the RTL of commit e75b088 to GDS, with the H-tree routed in its own stage before the signals, ran the sign-off command in full on the engine and then on the top with ``--release`` and without ``--record``, so that the record check compared the rebuilt figures with the committed ``runs/signoff.csv`` (release-5's), and then ran the clock, target and flat timing scripts. Its engine databases equal release-5's by checksum, and its top's final DEF equals htree-3's.
+
+Verdicts::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS fve_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Lines of the top's run::
+
+    PASS  bench        16 of 16 items passed, 116 s
+    PASS  rtl          7 of 7 items passed, 683 s
+            note: not a full proof: 109 of 42238 compare points rest on 20000 random cycles (u_meanshift.lane[0].u_lane.product_lh[0][7], ...)
+    PASS  mutants      2 of 2 items passed, 1509 s
+    PASS  electrical   13 of 13 items passed, 2920 s
+    PASS  slack        36 of 36 items passed, 2922 s
+    PASS  ir           2 of 2 items passed, 4384 s
+    PASS  drc          3 of 3 items passed, 4464 s
+    PASS  routing      6 of 6 items passed, 4858 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=760.08 period_ns=0.714 setup_slack_ns=0.011875 hold_slack_ns=0.01385 ...
+
+The own scripts all passed (the flat clock check on the flow's parasitics, flat timing on the sign-off run's)::
+
+    PASS taps at slow within 3.8 ps (limit 15)
+    PASS levels' means at slow within 0.9 ps (limit 5)
+    PASS insertion at slow 568.6 ps (limit 650)
+    PASS taps at fast within 3.1 ps (limit 15)
+    CLOCK CHECK PASSED
+    SLVT is 11.6% of cells, within the limit of 25%
+    hold buffers are 6.02% of cell area, under the limit of 7%
+    utilization is 62.0% of the die, within the limit of 63%
+    SLVT is 12.5% of cells, within the limit of 25%
+    hold buffers are 1.94% of cell area, under the limit of 7%
+    PASS fve_top_flat_setup_slow_func: 3.44 ps
+    PASS fve_top_flat_hold_fast_func: 9.85 ps
+
+================================  ==========================  ==========================
+Figure                            release-5                   release-6
+================================  ==========================  ==========================
+engine setup SS / FF              +4.11 / +129.12 ps          the same
+engine hold SS / FF               +36.67 / +6.21 ps           the same
+engine IR drop, power             0.92%, 172.2 mW             the same
+engine mutants                    28 of 30, 17 of 20          the same
+top setup SS / FF                 +16.51 / +171.37 ps         +11.88 / +169.11 ps
+top hold SS / FF                  +42.31 / +9.62 ps           +42.16 / +13.85 ps
+top port skew, clock skew         25.4 ps, 30.9 ps            23.9 ps, 29.6 ps
+top IR drop, power                1.30%, 760.0 mW             1.30%, 760.1 mW
+top mutants                       28 of 30, 18 of 20          the same
+top wire length                   655,410 um                  656,071 um
+top cell area                     10,195.8 um2                10,242.6 um2
+top bench runs, together          44 s (noted over 40 s)      30.8 s
+taps SS / FF                      2.3 / 5.0 ps                3.8 / 3.1 ps
+levels' means at SS, apart        0.6 ps                      0.9 ps
+insertion SS / FF                 576.6 / 359.1 ps            568.6 / 354.1 ps
+skew SS / FF (flat)               54.6 / 49.8 ps              57.6 / 50.2 ps
+flat setup SS / hold FF           +11.76 / +9.77 ps           +3.44 / +9.85 ps
+SLVT engine / top                 11.6% / 10.2%               11.6% / 12.5%
+hold buffers engine / top         6.02% / 1.96%               6.02% / 1.94%
+================================  ==========================  ==========================
+
+The record check passed at both levels against release-5's figures: the top's setup and hold slacks moved by 4.6 and 4.2 ps, within 2% of the period (14.3 ps), and its other figures by less than 1%. ``runs/signoff.csv`` was therefore not renewed and still holds release-5's figures. The worst flat setup end is now the top's own input path from ``depth_eof`` into ``u_depth_in.ready_q`` (+3.44 ps on the sign-off parasitics, with the port's 320 ps input delay), where release-5's was inside the engines (+11.76 ps, the same path here). The top's own sign-off run times that path with +11.88 ps. The bench time follows the machine's load. The drop and power figures are estimates, since the SRAMs have typical-only models. The survivors of both mutant checks are release-5's. Not run in release-6: the protocol models (``make model``), the flat drop (``make ir-flat``, which ``make release`` runs only from commit 2de8d8e on; it was run on this build as irf-8) and the relation proofs of the survivors (``make mutant-relations``).
