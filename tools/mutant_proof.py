@@ -248,12 +248,15 @@ def job(top, golden, libs, args):
         f"verilog_design2_top: '{top}'",
         f'liberty_files: {quoted}',
         'coarse_cells: true',
-        'golden_x: dont_care',
+        # coupled power-ups are refused unless an x of the golden must match every value
+        'golden_x: free' if args.unset_registers == 'coupled' else 'golden_x: dont_care',
         "clock: ['clk']",
         'mode: reset',
         'reset: {rst_n: 0}',
         f'reset_cycles: {args.reset_cycles}',
     ]
+    if args.unset_registers:
+        lines.append(f'unset_registers: {args.unset_registers}')
     if top == 'fve_engine':
         lines.append('constants: {scan_en: 0}')
     # The stages relate the netlist to the mutant's RTL. Against the original
@@ -339,6 +342,8 @@ def main():
     parser.add_argument('--wall', type=int, default=3600)
     parser.add_argument('--memory', type=int, default=9, help='memory budget of each proof, GB')
     parser.add_argument('--reset-cycles', type=int, default=40)
+    parser.add_argument('--unset-registers', choices=['chosen_after_reset', 'coupled'],
+                        help='power-up of registers that no reset sets (default: the checker\'s own)')
     parser.add_argument('--no-ladder', action='store_true',
                         help='no synthesis stages as hints in the step against the original')
     parser.add_argument('--list', action='store_true')
