@@ -13,7 +13,7 @@ KIT_LIBERTY   := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*
 
 .PHONY: all synth-engine synth-top equiv-engine equiv-top bench bench-engine bench-top \
 	test ci ci-verification ci-bench ci-layout signoff signoff-engine signoff-top signoff-scripts \
-	release release-engine release-top model-test mutant-relations mutants mutants-engine mutants-top gates checks-ci
+	release release-engine release-top model-test mutant-relations mutant-resets mutants mutants-engine mutants-top gates checks-ci
 
 all: synth-engine synth-top
 
@@ -127,6 +127,11 @@ mutants: mutants-engine mutants-top
 # redundant term (about 26 minutes on two threads, outside CI)
 mutant-relations:
 	python3 scripts/mutant_relations.py
+
+# Checks from one common start of the survivors that lose a reset, and their bad inputs (about
+# 48 minutes on one thread, outside CI)
+mutant-resets:
+	python3 scripts/mutant_reset_check.py
 
 # OWN CHECKS IN CI
 gates: flow-gate-bad gate-place-engine gate-place-top gate-route-engine gate-route-top flat-timing flat-timing-bad

@@ -272,3 +272,8 @@ Top 2 is closed by its proof and engine 20 by the ``protocol`` run. Every other 
 - Engine 5 (``marker_take`` without ``input_valid``). The marker is requested only after the lanes have been idle for a cycle, so no vote is in that register. Its proof was undecided in the first round and was stopped for memory without a verdict in the second.
 - A proof of one unit at its own ports, which is smaller, would not compare the unit during the engine's first reset, and by our reading lane 3's ``busy`` (engine 98) and the crossbar's returned depths (engine 99) differ at their units' ports during later resets, where only the rest of the engine hides them. We did not use such proofs to close survivors.
 - The ``swap`` run reaches the compare stage at a swap only with the present timing. A change of timing that makes it miss the case now fails ``make check-swap-probe`` in CI, and the delays must then be found again with the probe.
+
+Proofs after release 1.1
+------------------------
+
+All eight survivors above were later proved equal to the RTL outside the sign-off command, which still counts them. Engine 92, top 15 and engine 5 are closed by relations proved by k-induction (``runs/mutant_relations.rst``), and the five lost resets by checks from one common start after each reset of 32 cycles or more (``runs/mutant_reset_proofs.rst``). Both records list their bad inputs, which all failed, and the readings that the proofs rest on.

@@ -638,3 +638,4 @@ Notes on the rows:
 - irf-1 to irf-7 are the flat static drop script's runs on flow-6's top and release-5's engine, and irf-8 is ``make ir-flat ir-flat-bad`` with ``IR_FLAT_RUN=irf-8`` on release-6's build and its sign-off runs' powers, in about 4 minutes on two threads: 15.38 mV (2.20%) on VDD and 14.20 mV (2.03%) on VSS at the worst engine cell, 9.68 mV (1.38%) and 9.35 mV (1.34%) at the top's, and both bad cases failed (``runs/ir_flat.rst``).
 - rel-1 is ``python3 scripts/mutant_relations.py`` on the frozen RTL, one proof at a time beside other jobs, in 25 minutes 36 seconds: the relation proofs of engine survivors 92 and 5 and top survivor 15 passed, and the four bad inputs ended with counterexamples (``runs/mutant_relations.rst``). It has no row, since it builds no layout.
 - ci-5 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 9c23f79, in 18 minutes 26 seconds, the only job on the machine but for proof jobs of up to four threads; it passed. Its top was routed with the tree's own stage, the tree's wires in its final DEF equal those of that stage (10 items), and the wire check's bad case failed as it should. Its top's final DEF has release-6's checksum, and its ECO ends at +2.19 ps setup at SS and +17.70 ps hold at FF by the flow's extraction. It has no row of its own in the table, since its layout equals release-6's.
+- reset-1 is ``python3 scripts/mutant_reset_check.py`` on the frozen RTL: the five survivors that lose a reset in 23 minutes 12 seconds on one thread, each holding the same state as the original after every reset (top 101 from the fourth cycle after it), and beside it the eleven bad inputs in 23 minutes 32 seconds and 95 seconds, each ending with a difference as it must (``runs/mutant_reset_proofs.rst``). It has no row, since it builds no layout.

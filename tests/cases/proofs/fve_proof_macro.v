@@ -1,0 +1,11 @@
+// Pins of the 256 x 128 SRAM macro, as a black box for the reset checks of the mutants.
+(* blackbox *)
+module fakeram_256x128 (
+  input          clk,
+  input          ce_in,
+  input          we_in,
+  input  [7:0]   addr_in,
+  input  [127:0] wd_in,
+  output [127:0] rd_out
+);
+endmodule
