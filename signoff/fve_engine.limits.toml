@@ -40,3 +40,7 @@ max = 10.0
 [[goal]]
 figure = "die_area_um2"                  # outline at 63% starting utilization, 258.12 um square
 max = 66700.0
+
+[[goal]]
+figure = "power_mw"                      # 15% under release 1.2's 172.2 mW on the workload
+max = 146.0

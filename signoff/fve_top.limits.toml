@@ -61,3 +61,7 @@ max = 20.0
 [[goal]]
 figure = "die_area_um2"                  # four 63% engines, spine and channels, 586.44 um square
 max = 344000.0
+
+[[goal]]
+figure = "power_mw"                      # 15% under release 1.2's 760.0 mW, four engines included
+max = 646.0
