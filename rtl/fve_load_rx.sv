@@ -68,6 +68,7 @@ module fve_load_rx
   logic [1:0]  quarter;
   logic [31:0] data;
   logic        accepted;
+  logic        lane_present;
   logic        to_sram;
 
   assign target   = beat[45:44];
@@ -76,7 +77,10 @@ module fve_load_rx
   assign quarter  = beat[33:32];
   assign data     = beat[31:0];
   assign accepted = beat_valid && engine_idle;
-  assign to_sram  = accepted && (target == TARGET_NODE || target == TARGET_LEAF);
+  // A beat for a lane at or above LANES is ignored: it reaches neither the staging register
+  // nor the write strobes. Every two-bit lane exists at LANES = 4.
+  assign lane_present = 3'(lane) < 3'(LANES);
+  assign to_sram  = accepted && lane_present && (target == TARGET_NODE || target == TARGET_LEAF);
 
   // SRAM BEATS
   // Each lane keeps its own copy of the staging word. A quarter-3 beat lands
