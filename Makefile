@@ -72,9 +72,11 @@ signoff-engine: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 	$(SIGNOFF) run signoff/fve_top.toml -j $(SIGNOFF_CORES) --record
 
-# The project's own checks of what the command does not measure, on the sign-off run's parasitics
-# and powers
-signoff-scripts: check-clock targets-engine targets-top
+# The project's own checks of what the command does not measure: the flat clock check and flat
+# timing on the sign-off run's SS and FF parasitics of both levels, the flat drop on its powers,
+# and the target scripts
+signoff-scripts: targets-engine targets-top
+	$(MAKE) check-clock FLAT_SPEF_SOURCE=signoff
 	$(MAKE) flat-timing FLAT_SPEF_SOURCE=signoff
 	$(MAKE) ir-flat ir-flat-bad
 

@@ -31,7 +31,7 @@ flat_gate = python3 scripts/flow_gate.py --level $(1) --stage flat --report $(2)
 flat_fresh = $(if $(filter signoff,$(strip $(FLAT_SPEF_SOURCE))),( for level in fve_engine fve_top; do \
 	spef=$(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef; \
 	if [ -f $$spef ] && [ $$spef -ot $(BUILD_DIR)/$$level/final.def ]; then \
-		echo "FAIL flat timing: $$spef is older than $(BUILD_DIR)/$$level/final.def"; exit 1; fi; \
+		echo "FAIL: $$spef is older than $(BUILD_DIR)/$$level/final.def"; exit 1; fi; \
 	done ),true)
 
 # Every session runs and is gated before the target fails.

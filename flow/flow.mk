@@ -227,14 +227,21 @@ check-route-top: $(TOP_DIR)/final.odb
 	@echo "no router violations in fve_top"
 
 # FLAT CLOCK CHECK
-# Taps, insertion delay and skew from the top's clk pin, with both levels' netlists and parasitics.
+# Taps, insertion delay and skew from the top's clk pin, with both levels' netlists and each
+# corner's parasitics: the flow's extraction by default, the sign-off run's SS and FF parasitics
+# of both levels with FLAT_SPEF_SOURCE=signoff, as flat timing takes them.
 clock_env = export PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) \
 	CHECK_TOP=$(1) CHECK_NETLISTS="$(2)" CHECK_PARASITICS="$(3)" CHECK_TAPS=1
 
+clock_parasitics = $(foreach pair,slow:SS fast:FF,$(word 1,$(subst :, ,$(pair))):$(call flat_spef,fve_top,$(word 2,$(subst :, ,$(pair)))) \
+	$(word 1,$(subst :, ,$(pair))):fve_engine=$(call flat_spef,fve_engine,$(word 2,$(subst :, ,$(pair)))))
+
 check-clock: $(ENGINE_DIR)/final.v $(TOP_DIR)/final.v
-	$(call clock_env,fve_top,$(ENGINE_DIR)/final.v $(TOP_DIR)/final.v,$(TOP_DIR)/final.spef \
-		fve_engine=$(ENGINE_DIR)/final.spef) && $(PNR) scripts/check_clock.tcl > $(TOP_DIR)/reports/clock_check.rpt 2>&1 \
+	@for corner in SS FF; do $(flat_fresh) || exit 1; done
+	$(call clock_env,fve_top,$(ENGINE_DIR)/final.v $(TOP_DIR)/final.v,$(clock_parasitics)) \
+		&& $(PNR) scripts/check_clock.tcl > $(TOP_DIR)/reports/clock_check.rpt 2>&1 \
 		|| { grep -v '^read \|STA-11' $(TOP_DIR)/reports/clock_check.rpt | tail -n 40; exit 1; }
+	@grep -E '\.spef read for' $(TOP_DIR)/reports/clock_check.rpt
 	@grep -A100 '^[0-9]* flop and SRAM' $(TOP_DIR)/reports/clock_check.rpt
 
 # The bad case must fail, and fail for the reasons listed beside it.

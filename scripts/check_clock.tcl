@@ -43,21 +43,29 @@ foreach netlist $::env(CHECK_NETLISTS) {
 }
 link_design -hier $::env(CHECK_TOP)
 
-# One parasitics file per level: a plain file for the top, and MODULE=FILE for every instance of
-# a block, whose names are read from the netlists.
+# One parasitics file per level and corner: [CORNER:]FILE for the top, and [CORNER:]MODULE=FILE
+# for every instance of a block, whose names are read from the netlists. CORNER is slow or fast;
+# an entry without it serves both corners.
 set texts {}
+set parasitics_read {}
 foreach netlist $::env(CHECK_NETLISTS) {
   set channel [open $netlist]
   lappend texts [read $channel]
   close $channel
 }
 foreach entry $::env(CHECK_PARASITICS) {
-  if {![regexp {^(?:(\w+)=)?(.+)$} $entry -> module file] || ![file exists $file]} {
+  if {![regexp {^(?:(slow|fast):)?(?:(\w+)=)?(.+)$} $entry -> corner module file] || ![file exists $file]} {
     verdict 0 "parasitics $entry are missing"
     exit 1
   }
+  set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set label [expr {$corner eq "" ? "both corners" : "the $corner corner"}]
+  foreach read_corner [expr {$corner eq "" ? {slow fast} : $corner}] {
+    dict lappend parasitics_read [expr {$module eq "" ? "top" : $module}] $read_corner
+  }
   if {$module eq ""} {
-    read_spef $file
+    read_spef {*}$scope $file
+    puts "$file read for the top at $label"
     continue
   }
   set names {}
@@ -71,9 +79,18 @@ foreach entry $::env(CHECK_PARASITICS) {
     exit 1
   }
   foreach name $names {
-    read_spef -path $name $file
+    read_spef {*}$scope -path $name $file
   }
-  puts "$file read for [join $names {, }]"
+  puts "$file read for [join $names {, }] at $label"
+}
+# Every level that has parasitics has them at both corners.
+dict for {level corners} $parasitics_read {
+  foreach corner {slow fast} {
+    if {$corner ni $corners} {
+      verdict 0 "no parasitics for $level at the $corner corner"
+      exit 1
+    }
+  }
 }
 
 # The clock port has the driver that the constraints and the sign-off command give it.
