@@ -141,6 +141,8 @@ SRAM word p holds the pair p: the left node (result 0) in bits 63:0 and the righ
 Leaf record (64 bits, two to a leaf SRAM word)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Leaf SRAM word p holds the leaf for result 0 in bits 63:0 and for result 1 in bits 127:64.
+
 =======  =========================================================
 Bits     Field
 =======  =========================================================
@@ -206,9 +208,12 @@ Offset   Name              Type  Reset        Fields
 =======  ================  ====  ===========  ==============================================================
 0x000    ID                RO    0x46560001
 0x004    CONTROL           RW    0            0 run; 1 flush (write 1, reads 0)
-0x008    STATUS            mix   0            0 running (RO); 1 frame in progress (RO); 2 idle (RO);
+0x008    STATUS            mix   0            0 running, CONTROL.run as the ingest last took it outside a frame (RO);
+                                              1 frame in progress, the ingest is inside a frame (RO); 2 idle (RO);
                                               3 load refused (W1C); 4 geometry error (W1C);
-                                              5 engine error, OR of ``status_error`` (RO); 6 pose pending (RO)
+                                              5 engine error, OR of ``status_error`` (RO);
+                                              6 pose pending: a frame has ended without a flush and the last beat
+                                              of its pose has not been taken (RO)
 0x010    FRAME_WIDTH       RWL   512          9:0 pixels, a multiple of 8, 8 to 512
 0x014    FRAME_HEIGHT      RW    424          8:0 lines expected, 1 to 511
 0x018    DEPTH_MIN         RW    1            14:0 smallest valid depth in mm
@@ -227,12 +232,14 @@ Offset   Name              Type  Reset        Fields
 0x054    MS_ITERATIONS     RW    8            3:0 iteration limit; 0 acts as 1 and values over 8 as 8
 0x058    MS_STOP           RW    2            15:0 shift in mm at or under which a joint stops
 0x060    CYCLES            RC    0            31:0 ``clk`` cycles since reset or the last write
-0x064    PIXELS            RC    0            31:0 pixels accepted at the depth input
+0x064    PIXELS            RC    0            31:0 pixels accepted at the depth input, counted as the ingest takes them
 0x068    CONFLICTS         RC    0            31:0 sum of the engines' bank-conflict counts
-0x06C    POSES             RC    0            31:0 poses sent
+0x06C    POSES             RC    0            31:0 poses whose sixteenth beat was taken
 0x070    REPLACEMENTS      RC    0            31:0 votes that replaced a kept vote
 0x080    LOAD_HEADER       RW    0            15:0 model-load header (bits 47:32 of the beat);
-                                              18:16 engine, 0 to 3, or 4 to 7 for all four
+                                              18:16 engine, 0 to 3, or 4 to 7 for all four;
+                                              target 2 must not be used, since engine configuration
+                                              is written at its own addresses
 0x084    LOAD_DATA         WO    0            31:0 sends one beat with LOAD_HEADER
 =======  ================  ====  ===========  ==============================================================
 
@@ -255,7 +262,7 @@ Swap of the vote halves while mean-shift reads               the swap waits unti
 Broadcast credits at zero for any engine                     the ingest sends nothing; ``depth_ready`` falls once its buffer is full
 Leaf credits at zero                                         the engine's lanes stall behind its vote queue; results are unchanged
 Credit pulse at a full counter                               ignored
-APB access while the core is in reset                        ends at once with ``apb_pslverr``, no effect
+APB access while the core is in reset                        ends with ``apb_pslverr`` within five ``pclk`` cycles, no effect
 APB access during the APB side's own reset                   ``apb_pready`` stays low; the access is served once that reset ends
 Access in the first cycle after a reset ends                 see the specification, section "Resets"
 ===========================================================  ==============================================================

@@ -6,7 +6,9 @@ Brenta-FVE classifies every pixel of two 512 x 424 depth sensors with a random f
 Data flow
 ---------
 
-The two sensors give 120 frames a second each at 512 x 424, merged into one stream of four depths a beat. The core clock is 24 times the 58.33 MHz pixel clock, 1.4 GHz, so the merged stream brings a pixel every 26.9 cycles on average. Each engine lane evaluates one tree, one node test a cycle, and a depth-12 tree takes 12 tests, so a lane needs 12 cycles a pixel without bank conflicts. The sustained workload must stay at 20 cycles a pixel or less.
+The two sensors give 120 frames a second each at 512 x 424, merged into one stream of four depths a beat. The core clock is 24 times the 58.33 MHz pixel clock, 1.4 GHz, so the merged stream brings a pixel every 26.9 cycles on average. Each engine lane evaluates one tree, one node test a cycle, and a depth-12 tree takes 12 tests, so a lane needs 12 cycles a pixel without bank conflicts. That figure is an engine's own and holds while its leaf credits last. At the top, where every lane can vote on every pixel, the vote path may slow the engines slightly.
+
+The sustained workload must stay at 20 cycles a pixel or less. For an engine it is the engine testbench's workload run: a near human figure (1.8 to 2.0 m) and a far one (7 m) before a wall at 8 m, in two frames of 256 x 32 behind a short frame that fills the window, classified by four layered trees of twelve tests a pixel, with probe offsets spread uniformly over the whole s10 range, a quarter of the leaves background and a vote threshold of 1000. That gives 1.8 to 1.9 votes a pixel. The cycles are counted at the engine's leaf port from one frame's end-of-frame marker to the next and divided by the valid pixels of the frame. For the top it is the top testbench's workload run: three frames of 64 x 16 (a figure before a wall, a far figure, and two figures at 4 and 10 m), classified in every engine by four looped trees of 9 to 10 tests a pixel, with offsets over the whole s10 range and a tenth of the leaves background. That gives 12.8 to 13.5 votes a pixel over the 16 lanes. The cycles are counted at the depth port from the beat of the 30th line after the first frame's start to the last beat, at four pixels a beat, with ``pose_ready`` high.
 
 Top, along the data flow:
 
@@ -79,9 +81,9 @@ Mean-shift
 
 For each joint with c kept votes (w, X, Y, Z), with h = MS_BANDWIDTH, L = MS_ITERATIONS (0 acts as 1, over 8 as 8) and t = MS_STOP:
 
-1. If c = 0, the beat is invalid with X = Y = Z = 0 and iterations 0.
-2. Iteration 1 takes every kept vote: W = sum of w. If W = 0 the beat is invalid with X = Y = Z = 0. Otherwise m = (floor(sum wX / W), floor(sum wY / W), floor(sum wZ / W)).
-3. Iterations 2 to L take the votes with abs(X - mx), abs(Y - my) and abs(Z - mz) all at most h. If their W is 0, the beat is invalid, keeps the last m, and stops. Otherwise the new mean m' is computed as above, shift = the largest of abs(m' - m) over the three axes, and m = m'. If shift <= t, the joint stops with the converged bit set.
+1. If c = 0, the beat is invalid with X = Y = Z = 0 and the iterations field 0.
+2. Iteration 1 takes every kept vote: W = sum of w. If W = 0 the beat is invalid with X = Y = Z = 0 and the iterations field 0. Otherwise m = (floor(sum wX / W), floor(sum wY / W), floor(sum wZ / W)).
+3. Iterations 2 to L take the votes with abs(X - mx), abs(Y - my) and abs(Z - mz) all at most h. If their W is 0, the beat is invalid, keeps the last m, and stops. That iteration counts as run. Otherwise the new mean m' is computed as above, shift = the largest of abs(m' - m) over the three axes, and m = m'. If shift <= t, the joint stops with the converged bit set.
 4. The beat carries m, the iterations run (minus one in the field), c, and the two flags.
 
 The sums and the mean do not depend on the order of the kept votes.
@@ -131,7 +133,7 @@ The crossbar joins 2 x LANES probe ports to the twelve banks. Each bank serves o
 Engine boundary
 ~~~~~~~~~~~~~~~
 
-- The engine registers ``rst_n`` once more before it fans out. Its port input registers take a transfer in the first cycle after reset. ``status_idle`` is 1 during and right after reset. Its ``rst_n`` must stay low for at least 32 ``clk`` cycles, as the top's reset rule gives it. The engine testbench applies resets of 32 and 40 cycles, and a shorter reset is not supported.
+- The engine registers ``rst_n`` once more before it fans out. Its port input registers take a transfer in the first cycle in which ``rst_n`` is high at the engine's pin. ``status_idle`` is 1 during and right after reset. Its ``rst_n`` must stay low for at least 32 ``clk`` cycles, as the top's reset rule gives it. The engine testbench applies resets of 32 and 40 cycles, and a shorter reset is not supported.
 - A frame ends at a word with the last-word-of-frame bit or the flush bit. The engine reads neither the first-word bit, the valid flags (validity is a depth other than 0) nor the reserved bits.
 - ``bcast_credit`` pulses when a word leaves the FIFO for the window's write register.
 - A flush word ends the frame in progress. Lines already read by the dispatcher are classified and give votes, a partial line is abandoned and the line counter moves on, and the marker carries the flush bit. A flush word outside a frame gives a marker with the flush bit and no votes.
@@ -155,10 +157,10 @@ Frames, run, flush and loads
 
 - CONTROL.run takes effect at frame boundaries. While it is clear and no frame is in progress, ``depth_ready`` is low. Once a frame has started with ``depth_sof``, the ingest accepts it through ``depth_eof`` whatever run does.
 - A beat outside a frame without ``depth_sof`` is taken and dropped, and sets STATUS.geometry_error.
-- A line whose beat count differs from FRAME_WIDTH / 4, or a frame whose line count differs from FRAME_HEIGHT, sets STATUS.geometry_error. Beats past the 128th of a line are dropped. A line that ends on the first beat of a word sends the word with its upper four depths 0. The frame is still processed, with probes into missing words reading undefined depths.
+- A line whose beat count differs from FRAME_WIDTH / 4, or a frame whose line count differs from FRAME_HEIGHT, sets STATUS.geometry_error. The line that a flush cuts short and a flushed frame's line count are not checked. Beats past the 128th of a line are dropped. A line that ends on the first beat of a word sends the word with its upper four depths 0. The frame is still processed, with probes into missing words reading undefined depths.
 - A write of 1 to CONTROL.flush ends the frame in progress, if any, as discarded: the ingest sends a flush word, the engines drop the frame's pixels that are not yet released, finish those in flight and send a marker with the flush bit, and the top discards the frame's votes and sends no pose. Later beats of that frame, up to a new ``depth_sof``, are dropped.
-- A first beat of a frame inside a frame is ignored and sets STATUS.geometry_error. A last beat of a frame without the last-beat-of-line flag also ends the line. Frames longer than 511 lines keep line number 511 for the rest. A flush outside a frame has no effect. After a flush, beats up to the next first beat of a frame are dropped and set STATUS.geometry_error.
-- PIXELS counts four pixels for every accepted beat, in a frame or not. CONFLICTS adds the four markers' counts once per frame end, over two cycles; an APB write in either cycle wins and drops that frame's count. All five counters saturate at 2^32 - 1.
+- Inside a frame, a first-beat flag and its sensor bit are ignored, the beat counts as a beat of the frame, and STATUS.geometry_error is set. A last beat of a frame without the last-beat-of-line flag also ends the line. Frames longer than 511 lines keep line number 511 for the rest. A flush outside a frame has no effect. After a flush, beats up to the next first beat of a frame are dropped and set STATUS.geometry_error.
+- PIXELS counts four pixels for every accepted beat, in a frame or not, when the ingest takes the beat, up to five beats after the depth port accepted it. STATUS.running, frame in progress and geometry error follow the ingest in the same way. CONFLICTS adds the four markers' counts once per frame end, over two cycles; an APB write in either cycle wins and drops that frame's count. All five counters saturate at 2^32 - 1.
 - DEPTH_MIN, DEPTH_MAX and FRAME_HEIGHT take effect at once. The mean-shift settings are taken when a frame's mean-shift starts.
 - The swap of the vote halves waits until mean-shift has handed all 16 beats of the previous pose to the pose output.
 - A load (a write of LOAD_DATA or of an engine configuration register) is taken only while run is clear, no frame is in progress, and every unit is idle: every engine's ``status_idle``, empty leaf FIFOs and vote queues, mean-shift and pose output idle. Otherwise it is refused (see the interface note). STATUS.idle is set only after the units have been idle for eight consecutive cycles, because the idle signals of the engines and of the top pass through different numbers of registers.
@@ -181,7 +183,7 @@ both               Both of the above.
 
 An access takes five ``pclk`` cycles from its setup phase (three wait states), and six back to back. The engines' extra reset register is not bypassed by ``test_mode``.
 
-A transfer that the master still presents when ``presetn`` rises is served as a new access, so a write held across an APB reset can be done once before the reset and once after it. A master that abandons a transfer when it asserts ``presetn`` can still see it performed once, when its request had reached the core in the two ``pclk`` cycles that the synchronizer takes. If the core is reset after it has performed an access but before the APB side has seen the acknowledge, the access ends with ``apb_pslverr``. Register effects are then undone by the reset, but a LOAD_DATA beat may already have written an engine SRAM word.
+A transfer that the master still presents when ``presetn`` rises is served as a new access, so a write held across an APB reset can be done once before the reset and once after it. A master that abandons a transfer when it asserts ``presetn`` can still see it performed once, when its request had reached the core in the two ``pclk`` cycles that the synchronizer takes. If the core is reset after it has performed an access but before a ``pclk`` edge has sampled its acknowledge, the access ends with ``apb_pslverr``, and the reset undoes its register effects. An access whose acknowledge was sampled ends without an error, even when the core reset begins in its last three ``pclk`` cycles, and that reset undoes its register effects. In either case a LOAD_DATA beat may already have written an engine SRAM word.
 
 An APB access that starts in the first ``pclk`` cycle after ``presetn`` rises waits with ``apb_pready`` low until the APB side leaves reset, and is then served. The core's synchronized reset ends two ``clk`` cycles after ``rst_n`` rises. An access whose setup phase is sampled at the first or second ``pclk`` edge after that ends with ``apb_pslverr`` and no effect; from the third edge on it is served. A reset shorter than the minimum can leave the handshake waiting until the next full-length reset.
 
