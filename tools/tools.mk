@@ -40,3 +40,9 @@ include tools/equiv.mk
 # gate-level netlists in four states from unknown registers, with the kit's
 # cell models and their specify blocks off.
 simulate_netlist = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads 4 -nospecify $(3)
+
+# RTL SIMULATION
+# $(call simulate_rtl,FILE LIST,TOP,PARAMETERS,PLUSARGS) runs a testbench on the
+# RTL in four states, on two threads. PARAMETERS are NAME=VALUE overrides of
+# the top's parameters.
+simulate_rtl = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads 2 $(addprefix -G ,$(3)) $(4)
