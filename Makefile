@@ -4,6 +4,7 @@ include scripts/checks.mk
 include model/model.mk
 include flow/handoff.mk
 include scripts/ir_flat.mk
+include tests/lanes.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= $(NUM_THREADS)
@@ -145,7 +146,7 @@ checks-ci: checks-bad port-budgets-check handoff-bad scan-engine scan-top xcheck
 # The layout's part (flow-ci) places both levels and runs early-engine and early-top.
 test: ci-verification ci-layout
 
-ci-verification: model-test bench mutants
+ci-verification: model-test bench bench-lanes bench-lanes-bad mutants
 
 ci-layout: flow-ci gates checks-ci equiv-engine equiv-top
 
@@ -157,7 +158,7 @@ ci-layout: flow-ci gates checks-ci equiv-engine equiv-top
 CI_MUTANT_CORES ?= 6
 CI_BENCH_CORES  ?= 4
 
-ci-bench: model-test bench mutants-engine
+ci-bench: model-test bench bench-lanes bench-lanes-bad mutants-engine
 
 ci:
 	@mkdir -p $(BUILD_DIR)/logs
