@@ -67,7 +67,7 @@ endef
 .PHONY: FORCE floorplan-engine place-engine floorplan-top place-top early-engine early-top \
 	check-floorplan-engine check-floorplan-top check-floorplan-bad picture-engine picture-top picture-top-routed flow-ci \
 	cts-engine route-engine views-engine gds-engine cts-top htree-route-top route-top gds-top \
-	check-route-engine check-route-top check-clock check-clock-bad check-htree-top check-htree-bad \
+	check-route-engine check-route-top check-clock check-clock-bad check-clock-bad-corner check-htree-top check-htree-bad \
 	check-htree-wires check-htree-wires-bad flow-all
 FORCE:
 
@@ -244,6 +244,14 @@ check-clock: $(ENGINE_DIR)/final.v $(TOP_DIR)/final.v
 	@grep -E '\.spef read for' $(TOP_DIR)/reports/clock_check.rpt
 	@grep -A100 '^[0-9]* flop and SRAM' $(TOP_DIR)/reports/clock_check.rpt
 
+# Parasitics of one corner only must fail the check.
+check-clock-bad-corner: $(ENGINE_DIR)/final.v $(TOP_DIR)/final.v
+	@mkdir -p $(BUILD_DIR)/tests
+	$(call clock_env,fve_top,$(ENGINE_DIR)/final.v $(TOP_DIR)/final.v,slow:$(TOP_DIR)/final.spef \
+		slow:fve_engine=$(ENGINE_DIR)/final.spef) && ! $(PNR) scripts/check_clock.tcl > $(BUILD_DIR)/tests/clock_one_corner.log 2>&1
+	@grep -F 'FAIL no parasitics for top at the fast corner' $(BUILD_DIR)/tests/clock_one_corner.log
+	@echo "bad case failed as expected"
+
 # The bad case must fail, and fail for the reasons listed beside it.
 check-clock-bad:
 	@mkdir -p $(BUILD_DIR)/tests
@@ -321,7 +329,7 @@ early-top: $(TOP_DIR)/place.def
 # Everything of the layout that CI runs, in the order that fails soonest.
 flow-ci: check-floorplan-bad check-clock-bad check-htree-bad check-htree-wires-bad place-engine check-floorplan-engine \
 	early-engine route-engine check-route-engine views-engine place-top check-floorplan-top early-top route-top \
-	check-route-top check-htree-top check-htree-wires check-clock
+	check-route-top check-htree-top check-htree-wires check-clock check-clock-bad-corner
 
 # Both levels to GDS, with every check of the layout.
 flow-all: flow-ci gds-engine gds-top
