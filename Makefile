@@ -73,13 +73,17 @@ signoff-engine: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.gds
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 	$(SIGNOFF) run signoff/fve_top.toml -j $(SIGNOFF_CORES) --record
 
-# The project's own checks of what the command does not measure: the flat clock check and flat
-# timing on the sign-off run's SS and FF parasitics of both levels, the flat drop on its powers,
-# and the target scripts
-signoff-scripts: targets-engine targets-top
-	$(MAKE) check-clock FLAT_SPEF_SOURCE=signoff
-	$(MAKE) flat-timing FLAT_SPEF_SOURCE=signoff
-	$(MAKE) ir-flat ir-flat-bad
+# The project's own checks of what the command does not measure: the target scripts, the flat
+# clock check and flat timing on the sign-off run's SS and FF parasitics of both levels, and the
+# flat drop on its powers. Each runs before the target fails.
+signoff-scripts:
+	status=0; \
+	$(MAKE) targets-engine || status=1; \
+	$(MAKE) targets-top || status=1; \
+	$(MAKE) check-clock FLAT_SPEF_SOURCE=signoff || status=1; \
+	$(MAKE) flat-timing FLAT_SPEF_SOURCE=signoff || status=1; \
+	$(MAKE) ir-flat ir-flat-bad || status=1; \
+	exit $$status
 
 # Everything from a clean checkout, to GDS and the sign-off verdict of both levels. The engine
 # is judged before the top, and every step runs before the target fails.
