@@ -1,7 +1,7 @@
 Brenta-FVE integration notes
 ============================
 
-`fve_top` is one hard block of 586.44 x 586.44 um in ASAP7, clocked at 714 ps, with four copies of the hardened `fve_engine` (258.12 um square) in its corners and the top logic and eight vote banks in the cross-shaped spine between them. These notes give what the SoC needs to place, clock, supply and test it. Ports and registers are in the interface note, and behaviour in the specification. The notes describe release 1.2, whose layouts are those of run release-6, ``make release`` in a clean checkout of commit c91ea6c with an empty build folder, and its delivered files are those of handoff-6, ``make handoff`` on release-6's build. Both levels passed the sign-off command with ``--release`` in release-6 (the engine 29 checks, the top 30), and the record check passed at both levels against the recorded sign-off figures. The engine's databases are release-5's, with the same final DEF. The top is new, with its H-tree now routed in a stage of its own (section "Routing the H-tree").
+`fve_top` is one hard block of 586.44 x 586.44 um in ASAP7, clocked at 714 ps, with four copies of the hardened `fve_engine` (258.12 um square) in its corners and the top logic and eight vote banks in the cross-shaped spine between them. These notes give what the SoC needs to place, clock, supply and test it. Ports and registers are in the interface note, and behaviour in the specification. The notes describe release 1.2, whose layouts are those of run release-6, ``make release`` in a clean checkout of commit c91ea6c with an empty build folder, and its delivered files are those of handoff-6, ``make handoff`` on release-6's build. Both levels passed the sign-off command with ``--release`` in release-6 (the engine 29 checks, the top 30), and the record check passed at both levels against the recorded sign-off figures. The engine's databases are release-5's, with the same final DEF. The top is new, with its H-tree now routed in a stage of its own (section "Routing the H-tree"). Run so-7, ``make signoff`` of commit c1ab2c4, whose RTL ignores model-load beats for absent lanes, rebuilt both levels to the same final DEFs. Its sign-off runs are open only on the power goals that the specification's limits now set.
 
 Figures name the run that made them (the run table of the run records, "Runs"). A figure that release-6 and handoff-6 could not renew keeps the earlier run that made it, and says so. Figures that rest on the SRAMs' typical-only models are marked as estimates.
 
@@ -81,9 +81,9 @@ insertion delay, flat                            558.1 ps               348.7 ps
 skew, flat                                       55.8 ps                50.2 ps      120 ps
 ===============================================  ===========  ========  ===========  ======
 
-Arrivals are midway between the early and late arrival with the SDC's derates, which equals the arrival without them, and ``clk`` is driven here from an ideal edge. The flat clock check drives it with the constraints' BUFx4 and takes the late arrival, so it reads 10.5 ps more at SS and 5.4 ps more at FF (568.6 and 354.1 ps, release-6). Each engine adds 320.9 to 321.0 ps of insertion delay from its ``clk`` pin at SS and 200.5 to 200.6 ps at FF, with 52.6 ps and 38.8 ps of skew (handoff-6, the same as handoff-3's). ``pclk`` has its own small tree from its pin.
+Arrivals are midway between the early and late arrival with the SDC's derates, which equals the arrival without them, and ``clk`` is driven here from an ideal edge. The flat clock check drives it with the constraints' BUFx4 and takes the late arrival, so it reads 10.5 ps more at SS and 5.4 ps more at FF on the flow's extraction (568.6 and 354.1 ps, release-6). On the sign-off run's parasitics it reads 583.6 and 389.5 ps (so-7), since that extraction takes the tree's 0.16 um wires at the resistance of the 0.032 um wires. Each engine adds 320.9 to 321.0 ps of insertion delay from its ``clk`` pin at SS and 200.5 to 200.6 ps at FF, with 52.6 ps and 38.8 ps of skew (handoff-6, the same as handoff-3's). ``pclk`` has its own small tree from its pin.
 
-The top's own tree is built to the engine's mean insertion delay from its ``clk`` pin, so that the registers of both levels are clocked together on average. The engine's view stage takes that delay with ``clk`` driven by a ``BUFx12f``, the cell of the tap buffer (285.8 ps at SS, 216.0 ps at TT and 176.8 ps at FF, release-6, unchanged since flow-5). The flat clock check fails where the two levels' means at SS lie more than 5 ps apart, and reads 532.3 ps for the top and 531.3 ps for the engines (release-6). The FF means are not matched. At FF the eastern engines (``u_engine1``, ``u_engine3``) are clocked about 2 ps after the western ones, as their taps are, and at SS about 3 ps before them (handoff-6).
+The top's own tree is built to the engine's mean insertion delay from its ``clk`` pin, so that the registers of both levels are clocked together on average. The engine's view stage takes that delay with ``clk`` driven by a ``BUFx12f``, the cell of the tap buffer (285.8 ps at SS, 216.0 ps at TT and 176.8 ps at FF, release-6, unchanged since flow-5). The flat clock check fails where the two levels' means at SS lie more than 5 ps apart, and reads 532.3 ps for the top and 531.3 ps for the engines on the flow's extraction (release-6). On the sign-off run's parasitics it reads 547.7 and 540.6 ps, 7.1 ps apart, and the taps 16.4 ps apart at SS, so the check fails there (so-7). Flat timing on the same parasitics meets setup and hold. The FF means are not matched. At FF the eastern engines (``u_engine1``, ``u_engine3``) are clocked about 2 ps after the western ones, as their taps are, and at SS about 3 ps before them (handoff-6).
 
 Rebuilding the H-tree
 ~~~~~~~~~~~~~~~~~~~~~

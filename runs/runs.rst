@@ -580,6 +580,18 @@ One row for each run that decided something. WNS, TNS and hold are setup WNS, se
      - engine 15,698; top 10,243 (sign-off)
      - ``signoff_release.rst``
 
+   * - so-7
+     - both
+     - make signoff from a clean checkout: SIGNOFF OPEN at both levels, open only on the pending power goals and the top's levels check
+     - 151a6e3 (scripts c1ab2c4)
+     - engine +4.11 SS, +129.12 FF; top +11.88 SS, +169.11 FF (sign-off)
+     - 0
+     - engine +36.67 SS, +6.21 FF; top +42.16 SS, +13.85 FF
+     - n/a
+     - 0 (router and sign-off)
+     - engine 15,698; top 10,243 (sign-off)
+     - ``signoff_release.rst``, ``signoff.csv``
+
 Notes on the rows:
 
 - trial-1 placed the first trial netlists with ``repair_design`` only and no timing repair. The worst paths were deep logic and fan-out inside the lanes and from the crossbar into them.
@@ -639,3 +651,7 @@ Notes on the rows:
 - rel-1 is ``python3 scripts/mutant_relations.py`` on the frozen RTL, one proof at a time beside other jobs, in 25 minutes 36 seconds: the relation proofs of engine survivors 92 and 5 and top survivor 15 passed, and the four bad inputs ended with counterexamples (``runs/mutant_relations.rst``). It has no row, since it builds no layout.
 - ci-5 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 9c23f79, in 18 minutes 26 seconds, the only job on the machine but for proof jobs of up to four threads; it passed. Its top was routed with the tree's own stage, the tree's wires in its final DEF equal those of that stage (10 items), and the wire check's bad case failed as it should. Its top's final DEF has release-6's checksum, and its ECO ends at +2.19 ps setup at SS and +17.70 ps hold at FF by the flow's extraction. It has no row of its own in the table, since its layout equals release-6's.
 - reset-1 is ``python3 scripts/mutant_reset_check.py`` on the frozen RTL: the five survivors that lose a reset in 23 minutes 12 seconds on one thread, each holding the same state as the original after every reset (top 101 from the fourth cycle after it), and beside it the eleven bad inputs in 23 minutes 32 seconds and 95 seconds, each ending with a difference as it must (``runs/mutant_reset_proofs.rst``). It has no row, since it builds no layout.
+- so-7 is ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit c1ab2c4 beside the lock's folder, with an empty build folder, in 2 hours 51 minutes (``runs/signoff_release.rst``). Both levels' final DEFs, the engine's built from the RTL of commit 151a6e3, have release-6's checksums. SIGNOFF OPEN at both levels, 27 checks passed at each, open only on the three rows of ``signoff/pending`` (the power goals and the top's ``levels``). The run renewed ``runs/signoff.csv``. The flat clock check, now on the sign-off run's parasitics, failed on the taps (16.4 ps at SS, 17.7 ps at FF) and on the levels' means (7.1 ps), since the sign-off extraction takes the tree's 0.16 um wires at the kit rules' 0.032 um resistance; on the flow's extraction the same layout passes (3.8 and 3.1 ps, 0.9 ps). That failure stopped the target before flat timing and the flat drop, which were then run by hand on the same build and passed (+3.44 ps setup at SS, +9.85 ps hold at FF; irf-9).
+- rtl-2 is ``signoff run signoff/fve_top.toml --only rtl -j 4`` with its own folder on so-7's top, with the port-0 ``[[retimed]]`` list, in 424 s: it passed, 13,402 of 13,505 registers' next states proved and 103 of 42,220 compare points (mean-shift product registers only) left to random cycles.
+- irf-9 is ``make ir-flat ir-flat-bad`` on so-7's build and its sign-off runs' powers: 15.38 mV (2.20%) on VDD and 14.20 mV (2.03%) on VSS at the worst engine cell, 9.68 mV and 9.35 mV at the top's, as irf-8; both bad cases failed.
+- lanes-1 to lanes-8 are the absent-lane bench's runs (``runs/lanes_bench.rst``): lanes-1 and lanes-2 pass at LANES = 2 and 3, and lanes-3, the RTL before commit 151a6e3, fails 16 of 28 cases.

@@ -25,16 +25,16 @@ fve_top,bench_cycles_per_pixel,15.312
 fve_top,bench_replacements,6003
 fve_top,bench_votes_conflicts,0
 fve_top,bench_votes_cycles_per_pixel,11.712
-fve_top,cell_area_um2,10195.8
+fve_top,cell_area_um2,10242.6
 fve_top,core_area_um2,343279
 fve_top,die_area_um2,343912
 fve_top,excepted_endpoints,3352
 fve_top,exceptions,16
-fve_top,hold_slack_ns,0.009623
+fve_top,hold_slack_ns,0.01385
 fve_top,max_delays_ns,15.714
 fve_top,period_ns,0.714
-fve_top,power_mw,760.032
-fve_top,setup_slack_ns,0.016507
+fve_top,power_mw,760.082
+fve_top,setup_slack_ns,0.011875
 fve_top,synth_cells,57184
 fve_top,timed_endpoints,57116
-fve_top,wire_length_um,655410
+fve_top,wire_length_um,656071

@@ -1,5 +1,5 @@
-Release runs
-============
+Release and sign-off runs
+=========================
 
 Release run release-1
 ---------------------
@@ -251,3 +251,87 @@ hold buffers engine / top         6.02% / 1.96%               6.02% / 1.94%
 ================================  ==========================  ==========================
 
 The record check passed at both levels against release-5's figures: the top's setup and hold slacks moved by 4.6 and 4.2 ps, within 2% of the period (14.3 ps), and its other figures by less than 1%. ``runs/signoff.csv`` was therefore not renewed and still holds release-5's figures. The worst flat setup end is now the top's own input path from ``depth_eof`` into ``u_depth_in.ready_q`` (+3.44 ps on the sign-off parasitics, with the port's 320 ps input delay), where release-5's was inside the engines (+11.76 ps, the same path here). The top's own sign-off run times that path with +11.88 ps. The bench time follows the machine's load. The drop and power figures are estimates, since the SRAMs have typical-only models. The survivors of both mutant checks are release-5's. Not run in release-6: the protocol models (``make model``), the flat drop (``make ir-flat``, which ``make release`` runs only from commit 2de8d8e on; it was run on this build as irf-8) and the relation proofs of the survivors (``make mutant-relations``).
+
+Sign-off run so-7
+-----------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` in a clean checkout of commit c1ab2c4 beside the lock's folder, with an empty build folder, in 2 hours 51 minutes: the flow 23 minutes, the engine's sign-off run 45 and the top's 102 (an ``--only rtl`` run of 7 minutes on 4 cores shared its first part), with ``--record``. The RTL has the absent-lane load change of commit 151a6e3. Synthesis at LANES = 4 gave the same engine, and both levels' final DEFs equal release-6's by checksum (engine aed78f6c, top 8076683a), so the layouts were judged again, under the power goals that the specification's limits now set and the port-0 ``[[retimed]]`` list.
+
+Verdicts::
+
+    OPEN  goals        4 of 5 items passed, 0 s
+    SIGNOFF OPEN fve_engine (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN  levels       0 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF OPEN fve_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open items are the three rows of ``signoff/pending``: ``power_mw`` at 172.18 mW against 146 at the engine and 760.08 mW against 646 at the top, and the top's ``levels``, which reads the engine's report as open. The record check wrote 21 figures at the engine, equal to the committed ones, and 18 at the top, which renew release-5's (top setup +11.875 ps, hold +13.85 ps, 760.082 mW, 656,071 um of wire, 10,242.6 um2 of cells).
+
+Lines of the top's run::
+
+    PASS  rtl          7 of 7 items passed, 1031 s
+    PASS  mutants      2 of 2 items passed, 2281 s
+    PASS  slack        36 of 36 items passed, 3381 s
+    PASS  ir           2 of 2 items passed, 5177 s
+    PASS  drc          3 of 3 items passed, 5266 s
+    PASS  clocks       16 of 16 items passed, 5649 s
+
+The top's ``rtl`` check passed with only engine port 0's leaf-merge registers listed under ``[[retimed]]``: 13,402 of 13,505 registers' next states proved, 101 of 101 outputs, every clock, reset and macro input, and no difference in 64 random runs of 20,000 cycles. The 103 of 42,220 compare points left to the random runs are all mean-shift product registers (``u_meanshift.lane[*].u_lane.product_lh``); none is a leaf-merge register of ports 1 to 3. rtl-2, ``signoff run signoff/fve_top.toml --only rtl -j 4`` with its own folder on the same top, gave the same items in 424 s.
+
+The own scripts. ``make signoff-scripts`` ran the target scripts and then the flat clock check, now on the sign-off run's SS and FF parasitics of both levels, each read for its own corner::
+
+    SLVT is 12.5% of cells, within the limit of 25%
+    hold buffers are 1.94% of cell area, under the limit of 7%
+    build/signoff/fve_top/parasitics/SS.spef read for the top at the slow corner
+    build/signoff/fve_engine/parasitics/SS.spef read for u_engine0, u_engine1, u_engine2, u_engine3 at the slow corner
+    FAIL taps at slow within 16.4 ps (limit 15)
+    FAIL levels' means at slow within 7.1 ps (limit 5)
+    PASS insertion at slow 583.6 ps (limit 650)
+    PASS skew at slow 67.1 ps (limit 120)
+    FAIL taps at fast within 17.7 ps (limit 15)
+    PASS insertion at fast 389.5 ps (limit 650)
+    PASS skew at fast 62.8 ps (limit 120)
+    CLOCK CHECK FAILED, 3 item(s)
+
+The failing check stopped ``signoff-scripts`` before flat timing and the flat drop (from commit 9e1aa97 on the target runs every script before it fails). Both were run by hand in the same checkout on the same build: ``make flat-timing FLAT_SPEF_SOURCE=signoff`` passed all eight sessions (+3.44 ps setup at SS on ``depth_eof`` into ``u_depth_in.ready_q``, +9.85 ps hold at FF), and ``make ir-flat ir-flat-bad`` (irf-9) gave 15.38 mV (2.20%) on VDD and 14.20 mV (2.03%) on VSS at the worst engine cell, as irf-8, with both bad cases failing.
+
+The tap spread and the levels' gap come from the extraction. The flow-all step of the same run checked the same layout on the flow's own extraction and passed, as in release-6::
+
+    PASS taps at slow within 3.8 ps (limit 15)
+    PASS levels' means at slow within 0.9 ps (limit 5)
+    PASS taps at fast within 3.1 ps (limit 15)
+
+================================  ===========================  ===========================
+Tap arrival at SS (FF)            flow's extraction            sign-off parasitics
+================================  ===========================  ===========================
+``htree_root/Y``                  149.8 (82.8) ps              145.3 (97.1) ps
+west taps, engines 0 and 2        239.2 (137.5) ps             239.1 to 239.2 (160.5) ps
+east taps, engines 1 and 3        236.0 to 236.4 (139.1) ps    255.3 to 255.5 (178.1) ps
+spine tap                         239.8 (140.6) ps             253.9 (174.7) ps
+top / engines mean at SS          532.3 / 531.3 ps             547.7 / 540.6 ps
+================================  ===========================  ===========================
+
+The tree is drawn 0.16 um wide on M6 and M7 under its non-default rule, and the sign-off layout holds that width (read back from its database). The kit's extraction rules give the M6 and M7 resistance for one width only, 0.032 um (11.88 and 12.51 ohm/um). Over the 328.6 um of M6 and 189.8 um of M7 of ``htree_root_clk`` that is 6,278 ohm, and the sign-off SPEF reads 6,738 ohm for the net. A fifth of it, for the 0.16 um width, is 1,256 ohm, and the flow's SPEF reads 1,676 ohm. Both leave about 440 ohm for the vias and the pin stubs, so the sign-off extraction takes the rules' per-length resistance for the wide wires unscaled, and the flow's extraction scales it with the width. The tree's nets read 2.5 to 4 times the flow's resistance and about 0.6 times its capacitance in the sign-off SPEF (``htree_root_clk`` 6,738 against 1,676 ohm and 69.5 against 111.7 fF; ``htree_trunk_0_clk`` 2,087 against 552 ohm). The junctions and taps were sized for equal arrivals on the flow's extraction, with a larger junction on the east, so on the sign-off parasitics the east half arrives 16 to 18 ps late. Which extraction is nearer the silicon was not settled here. The sign-off command's own ``clocks`` check, on the same parasitics, passed (port skew 23.9 ps, clock skew 29.6 ps), and flat timing across both levels on them passed.
+
+================================  ==========================  ==========================
+Figure                            release-6                   so-7
+================================  ==========================  ==========================
+engine and top layouts            DEF aed78f6c, 8076683a      the same
+engine setup, hold, IR, power     as release-5                the same
+top setup SS / FF                 +11.88 / +169.11 ps         the same
+top hold SS / FF                  +42.16 / +13.85 ps          the same
+top port skew, clock skew         23.9 ps, 29.6 ps            the same
+top IR drop, power                1.30%, 760.1 mW             the same
+mutants engine / top              28, 17 / 28, 18             the same
+top rtl check, random points      109 of 42,238               103 of 42,220
+top bench runs, together          30.8 s                      30.8 s
+taps SS / FF, flat                3.8 / 3.1 ps (flow)         16.4 / 17.7 ps (sign-off)
+levels' means at SS, apart        0.9 ps (flow)               7.1 ps (sign-off)
+insertion SS / FF, flat           568.6 / 354.1 ps (flow)     583.6 / 389.5 ps (sign-off)
+skew SS / FF, flat                57.6 / 50.2 ps (flow)       67.1 / 62.8 ps (sign-off)
+flat setup SS / hold FF           +3.44 / +9.85 ps            the same
+SLVT engine / top                 11.6% / 12.5%               the same
+hold buffers engine / top         6.02% / 1.94%               the same
+================================  ==========================  ==========================
+
+The drop and power figures are estimates, since the SRAMs have typical-only models. Not run in so-7: the protocol models (``make model``), the relation and reset proofs of the survivors (``make mutant-relations``, ``make mutant-resets``) and ``make handoff``.
