@@ -655,3 +655,4 @@ Notes on the rows:
 - rtl-2 is ``signoff run signoff/fve_top.toml --only rtl -j 4`` with its own folder on so-7's top, with the port-0 ``[[retimed]]`` list, in 424 s: it passed, 13,402 of 13,505 registers' next states proved and 103 of 42,220 compare points (mean-shift product registers only) left to random cycles.
 - irf-9 is ``make ir-flat ir-flat-bad`` on so-7's build and its sign-off runs' powers: 15.38 mV (2.20%) on VDD and 14.20 mV (2.03%) on VSS at the worst engine cell, 9.68 mV and 9.35 mV at the top's, as irf-8; both bad cases failed.
 - lanes-1 to lanes-8 are the absent-lane bench's runs (``runs/lanes_bench.rst``): lanes-1 and lanes-2 pass at LANES = 2 and 3, and lanes-3, the RTL before commit 151a6e3, fails 16 of 28 cases.
+- ci-6 is ``.ci/run`` with ``CI=true`` and an empty HOME in a clean clone of commit 0cbd51a, in 20 minutes 38 seconds, the only job on the machine; it passed. The absent-lane bench passed at LANES = 2 and 3 and its bad case failed, the clock check's bad case of one corner failed with its listed line, and its top's final DEF has release-6's checksum.
