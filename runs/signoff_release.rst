@@ -265,7 +265,7 @@ Verdicts::
     OPEN  goals        2 of 3 items passed, 0 s
     SIGNOFF OPEN fve_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
-The open items are the three rows of ``signoff/pending``: ``power_mw`` at 172.18 mW against 146 at the engine and 760.08 mW against 646 at the top, and the top's ``levels``, which reads the engine's report as open. The record check wrote 21 figures at the engine, equal to the committed ones, and 18 at the top, which renew release-5's (top setup +11.875 ps, hold +13.85 ps, 760.082 mW, 656,071 um of wire, 10,242.6 um2 of cells).
+The sign-off command's open items are the three rows of ``signoff/pending`` under its keys: ``power_mw`` at 172.18 mW against 146 at the engine and 760.08 mW against 646 at the top, and the top's ``levels``, which reads the engine's report as open. The record check wrote 21 figures at the engine, equal to the committed ones, and 18 at the top, which renew release-5's (top setup +11.875 ps, hold +13.85 ps, 760.082 mW, 656,071 um of wire, 10,242.6 um2 of cells).
 
 Lines of the top's run::
 
